@@ -4,4 +4,12 @@ module et_reset_sync (
   input  logic reset_n,                // asynchronous, from the port
   output logic reset                   // synchronous, from a flop
 );
+
+  logic meta_q;
+
+  always_ff @(posedge clk) begin
+    meta_q <= reset_n;
+    reset <= ~meta_q;
+  end
+
 endmodule

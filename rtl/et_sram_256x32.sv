@@ -7,4 +7,14 @@ module et_sram_256x32 (
   input  logic [31:0] write_data,
   output logic [31:0] read_data        // the cycle after an enabled read
 );
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
 endmodule

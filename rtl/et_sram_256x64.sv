@@ -7,4 +7,14 @@ module et_sram_256x64 (
   input  logic [63:0] write_data,
   output logic [63:0] read_data        // the cycle after an enabled read
 );
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
 endmodule

@@ -4,4 +4,12 @@ module et_sync (
   input  logic d,
   output logic q
 );
+
+  logic meta_q;
+
+  always_ff @(posedge clk) begin
+    meta_q <= d;
+    q <= meta_q;
+  end
+
 endmodule

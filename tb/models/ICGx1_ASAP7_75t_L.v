@@ -1,0 +1,23 @@
+// Simulation model of the kit's integrated clock gate.
+module ICGx1_ASAP7_75t_L (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  // Transparent while the clock is low, so the gated clock never glitches.
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
