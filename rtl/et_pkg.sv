@@ -2,7 +2,7 @@
 package et_pkg;
 
   // SIZING
-  localparam int TAPS = 3;                       // memory depth of the polynomial, 2 to 4
+  localparam int TAPS = 4;                       // memory depth of the polynomial, 2 to 4
   localparam int NCOEF = 3 * TAPS;               // coefficients c(k,m), index (k-1)*TAPS + m
 
   // FORMATS
