@@ -1,0 +1,84 @@
+# TOOLS
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+SIMULATE = $(POPPY) sim
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+export OPENROAD_EXE FLOW_HOME
+
+SYNTH_THREADS ?= 8
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 3600
+
+# LIBRARIES
+# Every threshold of the slow corner and the SRAMs' views, for the equivalence checker, which reads each
+# cell's function only.
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT, \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(ASAP7_LIB_DIR)/fakeram7_256x32.lib \
+    $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# SYNTHESIS
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/memmingen_et.v
+SYNTH_SDC = constraints/func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl
+
+.PHONY: synth equiv-synth equiv-placed FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+
+# The stamp changes with the content of the inputs or the synthesis version, never with a date, so a new
+# checkout beside a kept build folder does not synthesize again.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)/reports
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $@ $(SYNTH_SDC) $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages \
+	    $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]\|\[PROOF-001\]" $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/reports/units.txt
+
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its own folder, so each job runs in the
+# real folder under build, with its inputs one folder below. scan_out is left out on both sides, and
+# scan_en is held low, so that a netlist with stitched chains compares in functional mode.
+EQUIV_REFERENCE = $(SYNTH_DIR)/reference/$(TOP).v
+EQUIV_JOB = python3 tools/eqcheck/job.py --top $(TOP) --reference $(EQUIV_REFERENCE) \
+    --findings $(EQUIV_REFERENCE).findings --remove-port scan_out --clock clk --clock axi_clk \
+    --constant scan_en=0 --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(addprefix --lib ,$(EQUIV_LIBS))
+
+$(EQUIV_REFERENCE): $(SYNTH_DIR)/inputs.sha256
+	mkdir -p $(@D)
+	TMPDIR=/tmp $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $@.findings -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
+	    || { tail -20 $(@D)/reference.log; exit 1; }
+
+equiv-synth: $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
+	mkdir -p $(SYNTH_DIR)/equiv
+	folder=$$(realpath $(SYNTH_DIR)/equiv)/synth; \
+	$(EQUIV_JOB) --folder $$folder --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages && \
+	cd $$folder && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep Verdict run.log; exit $$status; }
+
+# A placed netlist has scan flops, buffers and taps; the flow names it in PLACED_NETLIST.
+PLACED_NETLIST ?= build/flow/results/placed.v
+equiv-placed: $(EQUIV_REFERENCE)
+	mkdir -p $(SYNTH_DIR)/equiv
+	folder=$$(realpath $(SYNTH_DIR)/equiv)/placed; \
+	$(EQUIV_JOB) --folder $$folder --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --ignore-cell 'TAPCELL*' --ignore-cell 'FILLER*' --ignore-cell 'DECAP*' && \
+	cd $$folder && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep Verdict run.log; exit $$status; }
