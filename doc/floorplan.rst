@@ -1,0 +1,311 @@
+Memmingen-ET floorplan
+======================
+
+The block is L-shaped, a 2:1 box 2H wide and H tall whose south-east quarter
+(x from H to 2H, y from 0 to H/2) is left to the envelope converter's hard
+macro. The forward path runs west to east through the lower half of the west
+square, from the I/Q pins on the west edge to the command pins on the notch's
+east-facing edge. The nine SRAMs line the north edge, and the training logic
+fills the band between them and the notch. Every size below is worked out by
+the flow scripts from the synthesized netlist, so the outline follows the RTL
+without hand edits.
+
+.. code-block:: text
+
+         x=0                         x=H                         x=2H
+    y=H  +--AXI pins----------------clk-------------------------------+
+         |reg | env SRAMs  |ch| env SRAMs |ch| sense SRAMs |ch| sense |
+         |    | pair 0,1   |  | pair 2,3  |  | pair 0,1    |  | 2,3   |
+         |-----------------------------------------------------------|
+         |                             | LMS, capture, sense regs    |
+    H/2  | I/Q    CORDIC  half-band    +---------sense pins----------+
+         | pins   shaping  basis         |
+         |        [table]  polynomial,   |  notch (converter)
+         |                 tree, slew    cmd pins
+    y=0  +-------------------------------+
+
+Outline
+-------
+
+H is found from the netlist before the floorplan is made (``flow/outline.tcl``).
+The L covers three quarters of its box, 1.5 H\ :sup:`2`, and the target
+utilization of 54% counts standard cells and macros over that area. Every
+flop is swapped for its scan twin after the floorplan, so the growth of that
+swap is counted in advance:
+
+    1.5 H\ :sup:`2` x 0.54 = A\ :sub:`cells` + A\ :sub:`scan` + A\ :sub:`SRAM`
+
+H is then rounded up to a whole number of double rows (0.54 um), which puts H
+and H/2 on both the row grid (0.270 um) and the site grid (0.054 um). The core
+stands 1.08 um (four rows, twenty sites) inside every edge of the die.
+
+.. list-table:: Outline of the first full placement (run 002)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells of the netlist
+     - 3,394.4 um\ :sup:`2` (22,537 cells)
+   * - scan growth, 3,906 flops from DFFHQN to SDFH
+     - 284.7 um\ :sup:`2`
+   * - SRAMs, eight 256x64 and one 256x32
+     - 5,969.0 um\ :sup:`2`
+   * - H
+     - 109.62 um (die 219.24 x 109.62 um)
+   * - L area
+     - 18,024.8 um\ :sup:`2`
+   * - utilization at the floorplan
+     - 53.53%
+
+The plan's estimate of H (about 126 um) assumed 48,000 cells. The RTL
+synthesizes to 22,537 cells at TAPS = 4, so the outline came out smaller, and
+it will follow the netlist if that grows.
+
+The place-and-route tool accepts a polygonal die, so the die is the L itself.
+Rows, taps and the supply grid are made only inside it. A hard placement
+blockage and a routing obstruction on every layer from M1 to M9 cover the
+notch as well, so that no repair cell or wire can enter it. The router takes
+the notch of a polygon die as an obstruction and marks any pin that touches
+it, so the pins on the two notch edges stand 0.1 um back from the edge (more
+than the M4 and M5 end-of-line keep-out). With the pins flush, a trial route
+left 90 such markers (run 001).
+
+Pins
+----
+
+Pins are placed by a script (``flow/pins.tcl``) after the supply grid, which
+finds the ports by name, spreads each group evenly over its stretch of edge
+and keeps every pin two tracks clear of a supply strap on its own layer. Pins
+are 0.4 um deep, on M4 on vertical edges and M5 on horizontal ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - stretch
+     - layer
+   * - ``iq_*``
+     - west
+     - y from 0.05 H to 0.45 H
+     - M4
+   * - ``scan_*``
+     - west
+     - y from 0.55 H to 0.95 H
+     - M4
+   * - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n``
+     - north
+     - x from 0.02 H to 0.40 H
+     - M5
+   * - ``clk``, ``rst_n``
+     - north
+     - within 1 um of x = H
+     - M5
+   * - ``cmd_*``
+     - notch, facing east (x = H)
+     - y from 0.05 H to 0.45 H
+     - M4
+   * - ``sense_*``
+     - notch, facing south (y = H/2)
+     - x from 1.10 H to 1.90 H
+     - M5
+
+The core clock enters at the middle of the north edge, above the inner corner
+of the L, so the I/Q registers on the west edge and the command and sense
+registers on the notch edges are at similar reach from the root of the tree.
+
+SRAMs
+-----
+
+The SRAMs are found by their master name and placed by ``flow/macros.tcl``.
+Their pins lie on one 42 um edge on M4. Each stands upright (R0, or MY when
+mirrored), because its supply pins are horizontal M4 bars that the vertical M5
+straps must cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - place
+     - pins face
+   * - ``u_capture.u_env_ram[0..3]``
+     - ``fakeram_256x64``
+     - two back-to-back pairs along the north edge of the west square
+     - the register corner, the channel between the pairs and the channel
+       at x = H
+   * - ``u_capture.u_sense_ram[0..3]``
+     - ``fakeram_256x64``
+     - two back-to-back pairs along the north edge of the north-east quarter
+     - the channel at x = H, the channel between the pairs and the strip
+       along the east edge
+   * - ``u_shaping.u_table``
+     - ``fakeram7_256x32``
+     - on the south edge, 0.35 H from the west edge, in the forward path
+     - east, towards the basis and polynomial that take its output
+
+The numbers behind these places:
+
+* A channel between two facing pin edges is 20 um wide. Each 256x64 SRAM has
+  139 signal pins, so a channel takes 278 nets. M3, M5 and M7 give about 64
+  vertical tracks per um, so at half use the nets need some 9 um. The rest
+  keeps the channel's rows at least 14 um wide inside the 2 um row halo of
+  each SRAM, so they get taps.
+* One channel is centred on x = H under the clock pin. The pairs step away
+  from it by the pair width plus a channel.
+* The two SRAMs of a pair stand 311 sites (16.794 um) apart. Their M4
+  obstructions would break the spacing rule if the 16.72 um width were only
+  rounded up to the next site, which leaves a 20 nm sliver. 311 sites leave
+  74 nm.
+* An SRAM's pins lie on M4 tracks (0.048 um) only if its origin does, and the
+  rows step by 0.270 um, so SRAM origins step by 2.16 um. The capture SRAMs
+  sit on the highest such step under the north core edge, at most 2.16 um
+  below it (1.74 um at H = 109.62 um), which leaves no row above them inside
+  the 2 um row halo.
+* The table sits on the lowest step above the south core edge, which also
+  leaves no row under it.
+* The first pair is followed on the west by the register corner, and the last
+  pair on the east by a strip of free core. At H = 109.62 um each is about
+  11 um wide, so their rows are 9.3 um long. Such a row takes a tap at each
+  end, which keeps every cell within 5 um of a tap, and the early sign-off
+  run judges the taps clean.
+
+Soft placement blockages cover the three channels, so the first placement
+keeps their mouths open for the SRAM nets. Repair and legalization may still
+use them.
+
+Supply grid
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over cells and SRAMs, joined to the SRAMs' M4 bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps over cells and SRAMs
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - steps from M6 up to the mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - mesh, and the block's supply pins
+
+Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at
+0.114 um, because the default arrays break the via spacing rules there. The
+platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3
+per um on them, in the platform's units, for the drop analysis. No strap
+enters the notch.
+
+Taps are laid out in a checkerboard at a distance of 25 um, and the rows
+are cut 2 um clear of every SRAM. The early sign-off run finds every cell
+within the kit's 30 um of a tap.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is rebuilt as the SDFH flop of the same
+size under its own name (``flow/scan_swap.tcl``). SDFH has only a QN output,
+as DFFHQN does, so the chains invert between flops, which the shift test
+allows for. SE goes to ``scan_en``, which also drives the clock gates' test
+enables from the RTL.
+
+The chains are stitched by location after a first global placement
+(``flow/scan_stitch.tcl``). Chain 15 holds the ``axi_clk`` flops, and chains
+0 to 14 share the ``clk`` flops, so that no chain mixes clocks. The flops of
+one clock are sorted by height and cut into bands of equal count, two bands
+a chain. A chain runs east along its lower band and back west along the
+upper one, so both of its ends lie near the scan pins on the west edge. No
+chain ends on a flop whose D comes, through buffers at most, from a port or
+from a flop of the other clock, because ``scan_out`` would then follow an
+asynchronous signal. Such a flop is moved ahead of the last one in its chain.
+
+At the first full placement the 15 ``clk`` chains hold 253 or 254 flops and
+the ``axi_clk`` chain holds 108.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.60, with the slow
+(SS, 0.63 V, 100 C) and fast (FF) corners loaded. It leaves a few cells over
+the notch, mostly buffers of its own timing repair, so a step after it moves
+every cell that reaches into the notch onto the core edge of the L, and
+detailed placement legalizes them there (run 002). The SRAMs have a typical
+view only, which both corners read with the derate that the constraints give
+them. Every run reports the setup WNS and TNS at the slow corner, the hold
+WNS at the fast corner, the setup slack of the two one-cycle loops
+(``u_slew.command_q`` and ``u_lms.accumulator_q``) at the slow corner and
+their hold at the fast corner, an overflow estimate from a global route,
+the cell area and the utilization over the L. The results are kept in
+``runs/``.
+
+Flow and checks
+---------------
+
+The layout runs as OpenROAD-flow-scripts stages, with the project's scripts
+as its hooks and settings in ``flow/config.mk``. Each stage saves its
+database in ``build/flow/results``. A stage runs again only when the content
+of what it reads changes (its scripts, its settings and the stage before it),
+which ``flow/stamp.py`` tracks by hash. After global and detailed placement
+the placement is also written as ``build/flow/results/placed.def`` and the
+netlist with its chains as ``placed.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make synth``
+     - synthesis (see ``tools/``)
+   * - ``make floorplan``
+     - outline, scan swap, SRAMs, keep-outs, taps, supply grid and pins
+   * - ``make place``
+     - first placement and chains, timing-driven global placement, repair,
+       detailed placement, the report and ``build/flow/reports/placed.png``
+   * - ``make flow-ci``
+     - through global placement, then the report and both checks below
+   * - ``make check-floorplan``
+     - holds ``placed.def`` and the settings to the targets of this note
+   * - ``make check-flow``
+     - holds the global placement to its constraints, SRAMs and supplies
+
+``check-flow`` fails on an endpoint without a constraint, on a constraint
+whose object query finds nothing, on an SRAM that is not fixed, lies off the
+placement grid, outside the core or in the notch, or overlaps another, and on
+a supply pin off its net or a supply grid that is not connected.
+
+``check-floorplan`` fails when the die is not the L, when the utilization
+over the L lies outside 52% to 62% (the target, with room for port buffers
+and repair), when a row, cell, pin or wire lies in the notch or the notch
+lacks its blockage and obstructions, when a port is off its stretch of edge
+or off M4 to M7, when an SRAM is turned, faces the die edge or another SRAM,
+or stands apart from its pair or from the north edge, when a chain is
+missing, forks, holds flops of the wrong clock, ends on a flop fed from a
+port or the other clock, or the chains are out of balance, and when a
+signal is routed above M7 or the settings allow it. It was seen to fail on a
+placement edited to break each kind of rule (run 002).

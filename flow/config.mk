@@ -1,0 +1,69 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME     = memmingen_et
+export DESIGN_NICKNAME = memmingen_et
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+# LVT comes first, so flops, taps and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list outright, so it needs override to stick. Scan flops and clock gates
+# are only put in by the scan and RTL, never by repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Wire values of the platform plus the M8 and M9 mesh, which the platform leaves without resistance.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# FLOORPLAN
+# The die is an L: a box of 2H by H without its south-east quarter. H is worked out from the netlist.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_MARGIN      = 1.08
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL       = 20
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# TAPS AND GRID
+export TAPCELL_TCL  = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+
+# ROUTING LAYERS
+# Signals and clocks stay on M1 to M7. M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_AXI_CHAINS        = 15
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clear_notch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/write_placed.tcl
+export PLACED_DEF             = $(WORK_HOME)/results/placed.def
+export PLACED_NETLIST         = $(WORK_HOME)/results/placed.v
+
+# REPORTS
+# The two one-cycle loops, whose slack every run reports
+export LOOP_REGISTERS = u_slew.command_q u_lms.accumulator_q

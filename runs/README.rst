@@ -1,0 +1,61 @@
+Runs
+====
+
+One line for each layout run that decided something. Setup figures are at the
+slow corner (SS, 0.63 V, 100 C), hold at the fast corner, both before the
+clock tree (ideal clocks) unless the stage says otherwise. Overflow is the
+number of gcell edges still short of tracks after a global route of the
+placement. Area counts standard cells without taps. Figures that pass
+through an SRAM rest on its typical view with a derate and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+   * - `001 <001-notch-pins.rst>`__ before
+     - detailed route, trial outline at 28%
+     - not read
+     - not read
+     - not read
+     - not read
+     - 94
+     - not read
+   * - `001 <001-notch-pins.rst>`__ after
+     - detailed route, trial outline at 28%
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - `002 <002-first-placement.rst>`__ before
+     - global placement, cells over the notch, earlier netlist
+     - 5.9
+     - 0.0
+     - -9.1
+     - 139
+     - not routed
+     - 3,808.4
+   * - `002 <002-first-placement.rst>`__
+     - global placement
+     - 24.3
+     - 0.0
+     - -5.5
+     - 4
+     - not routed
+     - 3,816.9
+   * - `002 <002-first-placement.rst>`__
+     - detailed placement
+     - 25.3
+     - 0.0
+     - -8.4
+     - 2
+     - not routed
+     - 3,817.2
