@@ -146,7 +146,8 @@ Responses are OKAY (0) or SLVERR (2). SLVERR is given, and nothing is written,
 for:
 
 * an address outside the map below, or not a multiple of 4;
-* a write with ``wstrb`` other than 4'b1111;
+* a write with ``wstrb`` other than 4'b1111 (refused by the bridge without a
+  request to the core);
 * a write to a read-only register, or a read of ``COMMAND``;
 * an access to a window while its resource is busy, as listed below;
 * an access while the core is in reset (seen through a synchronizer);
@@ -331,6 +332,9 @@ follows.
    * - watchdog expires
      - SLVERR; request, address and data held; new accesses SLVERR at once
        until the acknowledge has been seen high and then low
+   * - acknowledge stays high after the request has been dropped
+     - the watchdog runs in that state too; after 256 cycles a waiting access
+       gets SLVERR, and so does every new one until the acknowledge is low
    * - acknowledge arrives in the cycle the watchdog expires
      - the watchdog wins: SLVERR, and the late acknowledge then releases the
        held request

@@ -33,7 +33,7 @@ signed formats) and n fractional bits.
      - -1 to 1 - 2^-15
    * - CORDIC magnitude ``m``
      - unsigned, 21 bits, scaled by 16 K (see below)
-     - 0 to 1,221,120
+     - 0 to 1,220,996
    * - envelope ``e`` and shaped envelope ``x``
      - unsigned Q1.15, 16 bits
      - 0 to 2 - 2^-15
@@ -91,9 +91,10 @@ enough for a 16-bit envelope.
    y, and ``>>`` is an arithmetic shift.
 4. ``m = x``.
 
-The CORDIC gain is K = 1.6467602 for 10 rotations, so ``m`` is about
-16 K times the magnitude in input LSBs. x stays below 2^21 and y within
-signed 21 bits. The gain is removed in the interpolator.
+The CORDIC gain is K = 1.6467592 for 10 rotations, so ``m`` is about
+16 K times the magnitude in input LSBs. x stays below 2^21 (its largest value
+over every input is 1,220,996) and y within signed 21 bits. The gain is
+removed in the interpolator.
 
 Interpolation by two (``et_halfband``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,8 +222,10 @@ Capture (``et_capture``)
 A capture is a time-aligned record at the interpolated rate. It is started by
 ``COMMAND.CAPTURE_START`` and takes each valid sample at the shaping output
 as one slot, from the first valid sample after the start until 4,096 slots are
-taken or the slot flagged ``last`` (which is taken) ends the burst.
-``CAPTURE_COUNT`` then gives the number of slots N.
+taken or the slot flagged ``last`` (which is taken) ends the burst. A slot in
+the cycle of the start itself is not taken. ``CAPTURE_COUNT`` then gives the
+number of slots N. A capture started while no burst comes stays busy until one
+arrives or the core is reset.
 
 Each slot n holds two 16-bit lanes:
 
@@ -250,7 +253,9 @@ Each slot n holds two 16-bit lanes:
      - zero
 
 The ``new`` flag follows every slot of the stream, captured or not, and is
-cleared at each slot and when a capture starts. The clamp flag is known 8
+cleared at each slot and when a capture starts, including a load in the
+cycle of the start. The sense input register has no reset value, so a
+capture must start after the first sense sample has arrived. The clamp flag is known 8
 cycles after the slot, so the sense lane is written later than the envelope
 lane at the same address.
 
@@ -287,7 +292,8 @@ scaled sense updates the shadow bank. For j = 0 to N - 1 in order:
    term when MU is 0.
 
 D is ``LMS_DELAY`` (slots, 0 to 255), G is ``LMS_GAIN`` (unsigned Q8.8) and
-MU is ``LMS_MU_SHIFT`` (0 to 31). The first D + TAPS - 1 slots only fill the
+MU is ``LMS_MU_SHIFT`` (0 to 31). They and N are taken when the pass starts,
+so a register write during a pass acts on the next one. The first D + TAPS - 1 slots only fill the
 tap line, so nothing wraps round the capture, and slots whose command was
 clamped do not train the polynomial. ``LMS_UPDATES`` counts the updates made
 in the pass.
@@ -296,7 +302,10 @@ The multiply-accumulate unit forms p2 and p3 of the slot that enters the tap
 line and the error in ``u_lms.accumulator_q``, whose add and saturate close in
 one cycle (the second one-cycle loop). The update multiplier issues one
 coefficient update a cycle. A pass walks one slot per 12 cycles and takes at
-most 12 N + 64 cycles.
+most 12 N + 64 cycles while sense samples arrive about every 4 slots. A sense
+sample's index is known only once every sense word before it has been read,
+one word a cycle, so a gap of more than about 300 slots in the sense stream
+lengthens the pass by the time the scanner needs to read across it.
 
 Coefficient swap
 ~~~~~~~~~~~~~~~~
@@ -392,8 +401,8 @@ Test
 
 Every flop is a scan flop, and the chains never mix clocks. There are 16
 chains (``scan_in[15:0]``, ``scan_out[15:0]``) stitched by location after
-global placement, each of about equal length, one of them holding only
-``axi_clk`` flops. ``scan_en`` drives the clock gates' test enables. Shift
+global placement, each of about equal length. Chain 15 holds only the
+``axi_clk`` flops, and chains 0 to 14 the ``clk`` flops. ``scan_en`` drives the clock gates' test enables. Shift
 runs at 100 MHz on both clocks. In the RTL the scan outputs are tied low until
 the chains are stitched.
 

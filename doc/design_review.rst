@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+fault below was shown with a failing case. The plan was then fixed, and the
+specification carries every fix. The last column names the test or run that
+covers the finding. Bench runs are the ``+test=NAME`` runs of
+``tb/tb_memmingen_et.sv``, model tests are in ``model/test_et_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The half-band's look-ahead was missing from the latency budget. An odd
+       output needs M later inputs spaced 2 or 3 cycles apart, so a 23-tap
+       filter reached 36 cycles against the limit of 32, and the latency
+       followed the valid pattern.
+     - high
+     - 7 taps (M = 2), waiting for the later inputs at the worst spacing of
+       3 cycles, so the latency is constant. The CORDIC needs only 10
+       micro-rotations. 27 cycles in total.
+     - bench ``workload``: ``latency_cycles`` figure and a per-sample latency
+       check over stretches of spacing 2 and 3
+   * - 2
+     - Pairing each sense sample with the slot it arrived in put 594 of 1,490
+       samples one slot late (I/Q valids at floor(2.0345 i + 0.3), sense at
+       floor(4.069 k + 0.7)), so the LMS fitted a mix of delays D and D + 1.
+     - high
+     - Pairing by count: sense sample k belongs to slot n0 + 4k.
+     - model test of the jittering pattern; bench ``training`` with that
+       pattern, bit-exact against the model
+   * - 3
+     - Updates rounded straight into 18-bit coefficients vanished. With a
+       step near 2^-6 and a 1% cubic error, c(3,0) moved one LSB in about 3
+       slots a pass against 655 needed.
+     - medium
+     - 32-bit shadow bank, rounded half up and saturated to 18 bits at the
+       swap.
+     - model tests of small updates and of convergence on a known
+       modulator; bench ``training``: shadow and active banks bit-exact
+   * - 4
+     - Slots where the slew limiter clamped still trained the polynomial.
+       The sense follows the limited command, so every coefficient grew and
+       the loop settled overdriven.
+     - medium
+     - The clamp flag is stored in the sense lane, and the LMS skips slots
+       whose n - D was clamped.
+     - model test of clamped slots; bench ``training`` with a slew limit
+       that clamps
+   * - 5
+     - I/Q valids in two consecutive cycles, legal for a plain valid stream,
+       gave two interpolator outputs in one cycle. One command was lost
+       without notice and the stream shifted by a slot.
+     - medium
+     - Port rule of 2 or 3 cycles within a burst. A sample that breaks it is
+       dropped with a sticky error bit and an interrupt.
+     - bench ``spacing``: drop, ``SPACING_ERROR`` and ``irq``
+   * - 6
+     - After a watchdog timeout the handshake stayed half-open. The abandoned
+       request's late acknowledge completed the next access with OKAY, losing
+       a write or returning old read data.
+     - high
+     - Request, address and data are held after a timeout. New accesses get
+       SLVERR at once until the old acknowledge has been seen high and then
+       low, or the core has been reset.
+     - bench ``watchdog``: core clock stopped and restarted around a
+       timeout, and a core reset instead of the restart
+   * - 7
+     - A reset of one domain alone was not seen by the other. A write taken
+       while the core was in reset ran after it, and after an AXI reset
+       alone a stale acknowledge completed the first new access.
+     - high
+     - Synchronized core-reset flag in the bridge (SLVERR, no request). The
+       bridge waits for the acknowledge low after its reset, and the core
+       waits for the request low after its own.
+     - bench ``resets``: each reset alone mid-access at its minimum length,
+       an access in the first cycle after each, and a reset in each cycle of
+       a handshake
+   * - 8
+     - The LMS paired unrelated samples. Slots 0 to D + 1 took x[n - D]
+       wrapped from the end of the capture, and a burst end inside a capture
+       joined samples across the gap with no mark.
+     - high
+     - A capture stops at a burst end and reports its length. The LMS fills
+       the tap line for D + TAPS - 1 slots before its first update and never
+       wraps.
+     - bench ``training_cut``: capture cut by a burst end; model test of
+       the first slots
+   * - 9
+     - A synchronous reset never reached registers behind valid-driven clock
+       gates, since no valid arrives in reset. ``command_q`` kept its value,
+       or X from power-up fed back through its own loop.
+     - medium
+     - Every clock gate in front of a register with a reset value takes the
+       reset into its enable.
+     - four-state reset check (no control output unknown after reset);
+       bench ``resets``: reset in mid-burst, then bit-exact output
+   * - 10
+     - The forward path (36,000 cells, about 5,600 um2) was packed into one
+       quarter of 7,810 um2 at 72%, with the multiplier tree there and no
+       room for repair or the clock tree.
+     - high
+     - SRAMs along the north edge. The forward path gets about 125 x 80 um
+       at about 56%.
+     - placement run: density map and congestion of the first placement
+       (``runs/``)

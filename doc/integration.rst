@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+Memmingen-ET is delivered as a hard macro, placed four times on the chip, once
+per transmit chain. Each copy sits against the envelope converter's hard
+macro, which fills the notch in the block's south-east corner.
+
+Views
+-----
+
+``make handoff`` builds every view from the committed sources into
+``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``memmingen_et.gds``
+   * - abstract
+     - ``memmingen_et.lef``
+   * - timing, one per corner
+     - ``memmingen_et_ss.lib``, ``memmingen_et_tt.lib``, ``memmingen_et_ff.lib``
+   * - netlist
+     - ``memmingen_et.v``
+   * - parasitics, one per corner
+     - ``memmingen_et_ss.spef``, ``memmingen_et_ff.spef``
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+
+Each timing view is written in a session with only its own corner loaded,
+from constraints without the driving-cell lines. With several corners loaded
+the fast view would carry the slow clock-to-output and hide hold misses at
+the chip level.
+
+Placement
+---------
+
+* The macro is L-shaped. Its abstract is the bounding box with the notch
+  covered by an overlap obstruction, so the converter macro can be placed in
+  the notch. Nothing of the block is placed, routed or pinned there.
+* The command pins (``cmd_*``) sit on the notch's east-facing edge and the
+  sense pins (``sense_*``) on its south-facing edge, facing the converter.
+  The I/Q pins are on the west edge, the AXI4-Lite pins and ``irq`` on the
+  north edge, west part, and ``clk`` and ``rst_n`` on the north edge at the
+  inner corner of the L.
+* Signals use M1 to M7. The block's supply pins are its M9 straps. The chip's
+  M9 and higher layers may cross the block, away from those straps.
+
+Clocks and resets
+-----------------
+
+* ``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) are asynchronous. No timing
+  relation between them is needed at the chip level.
+* The block's port budgets count from the mean clock arrival at its port
+  registers, which the chip's clock tree must balance against its own
+  registers at the converter and the front end.
+* ``rst_n`` and ``axi_rst_n`` may be asserted asynchronously. They must stay
+  low for at least 16 ``clk`` and 8 ``axi_clk`` cycles with the clocks
+  running, and are released synchronously inside the block.
+* ``scan_en`` is held low in functional mode. In shift mode both clocks run at
+  100 MHz, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
+  Chain 15 holds only ``axi_clk`` flops.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail holds for the block fed at its own M9
+pins. At the chip level the drop of the chip's grid down to those pins adds to
+the block's own, so the chip's share and the block's share must together stay
+within the budget of the transmit chain.
