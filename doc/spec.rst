@@ -339,6 +339,60 @@ domain has been reset. An abandoned write can therefore still take effect.
 ``et_regs`` (``u_regs``) holds the registers in the core domain and serves the
 access windows of ``interface.rst``.
 
+Size
+----
+
+Memory depth is the lever on size. The first full synthesis (run record
+``runs/synth-first.rst``) gave 17,492 cells at TAPS = 2, 19,983 at 3 and
+22,537 at 4, so a tap costs about 2,500 cells, not the 6,500 first planned.
+TAPS = 4 comes nearest the planned 48,000, and the planned size is corrected
+to about 23,000 cells, with the SRAMs 5,970 um2 of the 9,242 um2 of cell
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first plan
+     - synthesized, TAPS = 4
+   * - CORDIC
+     - 4,000
+     - 2,398
+   * - half-band interpolator
+     - 2,500
+     - 1,108
+   * - shaping table path
+     - 1,500
+     - 490
+   * - basis and tap line
+     - 3,500
+     - 1,606
+   * - multipliers, tree, active bank
+     - 21,000
+     - 8,389
+   * - slew limiter
+     - 500
+     - 182
+   * - capture control and SRAM access
+     - 2,500
+     - 953
+   * - LMS engine with shadow bank
+     - 8,000
+     - 5,382
+   * - AXI bridge, registers, interrupt, reset synchronizers
+     - 4,500
+     - 1,028
+   * - port registers and logic between units
+     -
+     - 1,001
+   * - total
+     - 48,000
+     - 22,537
+
+All 3 TAPS products of the polynomial share one compressor tree in
+carry-save form, and the active bank is held as radix-4 digits, so that unit
+came out well under its first estimate.
+
 Clocks and resets
 -----------------
 
