@@ -33,8 +33,8 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
        floor(4.069 k + 0.7)), so the LMS fitted a mix of delays D and D + 1.
      - high
      - Pairing by count: sense sample k belongs to slot n0 + 4k.
-     - model test of the jittering pattern; bench ``training`` with that
-       pattern, bit-exact against the model
+     - model test ``test_pairing_by_count_gives_one_delay``; bench
+       ``training`` with that pattern, bit-exact against the model
    * - 3
      - Updates rounded straight into 18-bit coefficients vanished. With a
        step near 2^-6 and a 1% cubic error, c(3,0) moved one LSB in about 3
@@ -42,8 +42,9 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - medium
      - 32-bit shadow bank, rounded half up and saturated to 18 bits at the
        swap.
-     - model tests of small updates and of convergence on a known
-       modulator; bench ``training``: shadow and active banks bit-exact
+     - model tests ``test_shadow_keeps_small_updates`` and
+       ``test_lms_converges_on_known_modulator``; bench ``training``: shadow
+       and active banks bit-exact
    * - 4
      - Slots where the slew limiter clamped still trained the polynomial.
        The sense follows the limited command, so every coefficient grew and
@@ -51,8 +52,8 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - medium
      - The clamp flag is stored in the sense lane, and the LMS skips slots
        whose n - D was clamped.
-     - model test of clamped slots; bench ``training`` with a slew limit
-       that clamps
+     - model test ``test_clamped_slots_do_not_train``; bench ``training``
+       with a slew limit that clamps
    * - 5
      - I/Q valids in two consecutive cycles, legal for a plain valid stream,
        gave two interpolator outputs in one cycle. One command was lost
@@ -90,8 +91,8 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - A capture stops at a burst end and reports its length. The LMS fills
        the tap line for D + TAPS - 1 slots before its first update and never
        wraps.
-     - bench ``training_cut``: capture cut by a burst end; model test of
-       the first slots
+     - bench ``training_cut``: capture cut by a burst end; model test
+       ``test_first_slots_fill_tap_line_without_wrap``
    * - 9
      - A synchronous reset never reached registers behind valid-driven clock
        gates, since no valid arrives in reset. ``command_q`` kept its value,
@@ -99,8 +100,9 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - medium
      - Every clock gate in front of a register with a reset value takes the
        reset into its enable.
-     - four-state reset check (no control output unknown after reset);
-       bench ``resets``: reset in mid-burst, then bit-exact output
+     - four-state reset check ``tb/tb_four_state.sv`` (no control output
+       unknown after reset); bench ``resets``: reset in mid-burst, then
+       bit-exact output
    * - 10
      - The forward path (36,000 cells, about 5,600 um2) was packed into one
        quarter of 7,810 um2 at 72%, with the multiplier tree there and no
@@ -108,5 +110,5 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - high
      - SRAMs along the north edge. The forward path gets about 125 x 80 um
        at about 56%.
-     - placement run: density map and congestion of the first placement
-       (``runs/``)
+     - placement run ``runs/002-first-placement.rst``: density and
+       congestion of the first placement
