@@ -1,12 +1,14 @@
 PLACED_NETLIST := build/flow/results/placed.v
 include tools/tools.mk
+include tools/sim.mk
+include signoff/checks.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
 FLOW_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: floorplan place flow-ci check-flow check-floorplan picture
+.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan picture final-picture
 
 # FLOW
 # The layout runs as ORFS stages. Their do- steps skip ORFS's own date checks, so this file decides
@@ -37,6 +39,12 @@ FLOORPLAN_VARS = OUTLINE_* *FLOORPLAN* MACRO_* TAP* PDN_* POST_PDN_TCL *ROUTING_
 GLOBAL_PLACE_VARS = PLACE_DENSITY GPL_* SCAN_* *GLOBAL_PLACE* PLACED_DEF PLACED_NETLIST
 DETAIL_PLACE_VARS = *DETAIL_PLACE* *RESIZE* DPO_* ENABLE_DPO
 REPORT_VARS = LOOP_REGISTERS
+CTS_VARS = *CTS* SRAM_CLOCK_* FLOW_SDC_FILE HOLD_SLACK_MARGIN
+GLOBAL_ROUTE_VARS = *GLOBAL_ROUTE* *INCREMENTAL_REPAIR* *ANTENNA*
+DETAIL_ROUTE_VARS = *DETAIL*_ROUTE* FILL_CELLS
+ECO_VARS = ECO_*
+FINISH_VARS = *FINAL_REPORT*
+ROUTE_STAGE_VARS = $(CTS_VARS) $(GLOBAL_ROUTE_VARS) $(DETAIL_ROUTE_VARS) $(ECO_VARS) $(FINISH_VARS)
 COMMAND_LINE_VALUES = $(strip $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 STAMP = $(PYTHON) flow/stamp.py
 
@@ -44,7 +52,7 @@ $(STAMPS)/import.key: $(SYNTH_NETLIST) FORCE
 	@mkdir -p $(STAMPS)
 	@echo '$(COMMAND_LINE_VALUES)' > $(STAMPS)/command_line.txt
 	@$(STAMP) $@ --config flow/config.mk \
-	    --except $(FLOORPLAN_VARS) $(GLOBAL_PLACE_VARS) $(DETAIL_PLACE_VARS) $(REPORT_VARS) \
+	    --except $(FLOORPLAN_VARS) $(GLOBAL_PLACE_VARS) $(DETAIL_PLACE_VARS) $(REPORT_VARS) $(ROUTE_STAGE_VARS) \
 	    -- $(SYNTH_NETLIST) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(STAMPS)/command_line.txt
 
 $(STAMPS)/floorplan.key: $(STAMPS)/import.key FORCE
@@ -56,6 +64,21 @@ $(STAMPS)/global_place.key: $(STAMPS)/floorplan.key FORCE
 
 $(STAMPS)/detail_place.key: $(STAMPS)/global_place.key FORCE
 	@$(STAMP) $@ --config flow/config.mk --only $(DETAIL_PLACE_VARS) -- $< flow/write_placed.tcl
+
+$(STAMPS)/cts.key: $(STAMPS)/detail_place.key FORCE
+	@$(STAMP) $@ --config flow/config.mk --only $(CTS_VARS) -- $< flow/pre_cts.tcl flow/post_cts.tcl
+
+$(STAMPS)/global_route.key: $(STAMPS)/cts.key FORCE
+	@$(STAMP) $@ --config flow/config.mk --only $(GLOBAL_ROUTE_VARS) -- $< flow/pre_global_route.tcl
+
+$(STAMPS)/detail_route.key: $(STAMPS)/global_route.key FORCE
+	@$(STAMP) $@ --config flow/config.mk --only $(DETAIL_ROUTE_VARS) -- $<
+
+$(STAMPS)/eco.key: $(STAMPS)/detail_route.key FORCE
+	@$(STAMP) $@ --config flow/config.mk --only $(ECO_VARS) -- $< flow/eco.tcl
+
+$(STAMPS)/finish.key: $(STAMPS)/eco.key FORCE
+	@$(STAMP) $@ --config flow/config.mk --only $(FINISH_VARS) -- $< flow/post_final_report.tcl
 
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/import.key
@@ -73,15 +96,66 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.key $(RESULTS)/2_floorplan.o
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.key $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.key $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/detail_route.key $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/eco.tcl > $(WORK)/logs/5_4_eco.log 2>&1 \
+	    || { tail -20 $(WORK)/logs/5_4_eco.log; exit 1; }
+	grep "^ECO:" $(WORK)/logs/5_4_eco.log
+
+# The flow's finish stage starts from its fill database, which is the ECO's result here.
+$(RESULTS)/6_final.odb: $(STAMPS)/finish.key $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
+
+$(RESULTS)/final.def: $(RESULTS)/6_final.odb flow/write_final.tcl
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/write_final.tcl > $(WORK)/logs/final_def.log 2>&1 \
+	    || { tail -20 $(WORK)/logs/final_def.log; exit 1; }
+
+$(RESULTS)/final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb $(REPORTS)/3_place.rpt picture
+
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts.rpt
+
+route: $(RESULTS)/5_route.odb $(REPORTS)/5_1_grt.rpt
+
+final: $(RESULTS)/final.def $(RESULTS)/final.gds $(REPORTS)/6_final.rpt final-picture
 
 # REPORTS AND CHECKS
 $(REPORTS)/%.rpt: $(RESULTS)/%.odb flow/report_place.tcl
 	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/report_place.tcl REPORT_ODB=$*.odb REPORT_FILE=$@ \
 	    > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 	cat $@
+
+# Routed stages take their own SDC and parasitics: $(1) database, $(2) SDC, $(3) parasitics.
+define ROUTE_REPORT
+$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/report_route.tcl REPORT_ODB=$(1) REPORT_SDC=$(2) \
+    REPORT_PARASITICS=$(3) REPORT_FILE=$@ > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+cat $@
+endef
+
+$(REPORTS)/4_cts.rpt: $(RESULTS)/4_cts.odb flow/report_route.tcl
+	$(call ROUTE_REPORT,4_cts.odb,4_cts.sdc,placement)
+
+$(REPORTS)/5_1_grt.rpt: $(RESULTS)/5_1_grt.odb flow/report_route.tcl
+	$(call ROUTE_REPORT,5_1_grt.odb,5_1_grt.sdc,global_routing)
+
+$(REPORTS)/6_final.rpt: $(RESULTS)/6_final.odb flow/report_route.tcl
+	$(call ROUTE_REPORT,6_final.odb,6_final.sdc,spef)
 
 CHECK_FLOW = ( $(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/check_flow.tcl CHECK_ODB=3_3_place_gp.odb \
     > $(REPORTS)/check_flow.log 2>&1; status=$$?; grep "^check" $(REPORTS)/check_flow.log; exit $$status )
@@ -99,7 +173,86 @@ $(REPORTS)/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/picture.tcl PICTURE=$@ > $(REPORTS)/picture.log 2>&1 \
 	    || { tail -20 $(REPORTS)/picture.log; exit 1; }
 
+final-picture: $(REPORTS)/final.png
+$(REPORTS)/final.png: $(RESULTS)/final.def flow/final_picture.tcl
+	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/final_picture.tcl PICTURE=$@ > $(REPORTS)/final_picture.log 2>&1 \
+	    || { tail -20 $(REPORTS)/final_picture.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session that loads its corner alone, from the constraints
+# without the port driving cell, which the integrating design supplies.
+HANDOFF := $(WORK)/handoff
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+    $(foreach corner,slow fast,$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+    $(foreach mode,func shift,$(HANDOFF)/$(TOP)_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(TOP).gds: $(RESULTS)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final_$*.spef $@
+
+$(HANDOFF)/$(TOP).lef: $(RESULTS)/6_final.odb flow/handoff_abstract.tcl
+	mkdir -p $(@D)
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl VIEW_FILE=$@ > $(@:.lef=_lef.log) 2>&1 \
+	    || { tail -20 $(@:.lef=_lef.log); exit 1; }
+
+$(WORK)/objects/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(WORK)/objects/views.sdc flow/handoff_liberty.tcl
+	mkdir -p $(@D)
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl CORNERS=$* VIEW_SDC=$(WORK)/objects/views.sdc \
+	    VIEW_FILE=$@ > $(@:.lib=_lib.log) 2>&1 || { tail -20 $(@:.lib=_lib.log); exit 1; }
+
+$(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb constraints/%.sdc flow/handoff_sdc.tcl
+	mkdir -p $(@D)
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl VIEW_SDC=$(CURDIR)/constraints/$*.sdc \
+	    VIEW_FILE=$@ > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+
 # Through global placement, then the checks that must hold at every landing. Both checks run
 # before the target fails, so one run shows every miss.
 flow-ci: $(RESULTS)/3_3_place_gp.odb $(REPORTS)/3_3_place_gp.rpt
 	status=0; $(CHECK_FLOW) || status=1; $(CHECK_FLOORPLAN) || status=1; exit $$status
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_CONFIG = signoff/memmingen_et.toml
+CI_STEPS = model function flow equivalence early
+
+.PHONY: ci ci-model ci-function ci-flow ci-equivalence ci-early model-test
+
+model-test ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci
+
+ci-equivalence:
+	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(RESULTS)/placed.v
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/placed.def --out build/signoff/ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed+1)); \
+	    else failed=$$((failed+1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -226,6 +226,13 @@ Taps are laid out in a checkerboard at a distance of 25 um, and the rows
 are cut 2 um clear of every SRAM. The early sign-off run finds every cell
 within the kit's 30 um of a tap.
 
+The static drop is judged by sign-off at the power of the testbench's
+workload on the routed netlist, with 2 mW added for each capture SRAM and
+3 mW for the shaping table, and the supply fed over the M9 straps. The
+routed design draws 50.2 mW at the typical corner and drops 7.5 mV, 1.07% of
+the supply, against the limit of 3% on each rail (run 003). That leaves room
+for the chip's own grid, whose drop adds to the block's.
+
 Scan
 ----
 
@@ -264,6 +271,80 @@ their hold at the fast corner, an overflow estimate from a global route,
 the cell area and the utilization over the L. The results are kept in
 ``runs/``.
 
+Routing
+-------
+
+The clock trees are described in ``clocking.rst``. Signals route on M2 to
+M7 and clocks on M4 to M7, so M8 and M9 carry the supply mesh alone. Global
+routing keeps 25% of every layer's tracks back for the detailed router
+(``flow/pre_global_route.tcl``). Three settings were compared at global
+route (run 003). None left a gcell edge short of tracks, and the even 25%
+gave the lowest peak, 98% of what the detailed router can fill, at the
+inner corner of the L. Raising M2 to 50% pushed the peak to 104% next to the
+shaping table. After global routing, timing is repaired once more on the
+routes' parasitics, and the detailed router then finishes with no violation.
+
+Fill and decap cells of all three thresholds close every row, because a
+filler has to match the implant of the cells beside it. Signal routing
+reaches no layer above M7, and the notch keeps its obstructions on every
+layer to the end.
+
+The ECO stage (``flow/eco.tcl``) extracts the routed design and repairs it
+only while it misses 0 ps of setup at SS, 10 ps of hold at FF, or a slew,
+load or fanout limit. A round repairs on the extracted wires, legalizes the
+new and resized cells, removes the wiring of every net whose pins changed or
+moved and routes those nets again, global and detailed, before the fill goes
+back in. It stops on any router violation that a round leaves. It was tested
+on a copy of the routed design with margins of 40 ps and 12 ps, which two
+rounds met with a clean route (run 003).
+
+The final database is written as DEF from a fresh read
+(``build/flow/results/final.def``), so it keeps the obstructions over the
+notch, and is streamed to ``final.gds`` by the flow's KLayout merge. The
+SRAMs stay empty cells in the GDS, since the kit ships no layout for them.
+Extraction writes one SPEF for each corner. The kit has one set of
+extraction rules, so both files hold the same extraction, and each is read
+for its own corner as sign-off reads them. The platform gives M8 and M9 no
+resistance, and ``flow/rc.tcl`` supplies it at every stage, so the final
+report's drop analysis runs.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for chip integration into
+``build/flow/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+   * - ``memmingen_et.gds``
+     - the layout, with the SRAMs as empty cells
+   * - ``memmingen_et.lef``
+     - the abstract, with pins and the supply straps on M9
+   * - ``memmingen_et_slow.lib``, ``memmingen_et_fast.lib``
+     - timing views of the functional mode, SS and FF
+   * - ``memmingen_et.v``
+     - the routed netlist, without fill and taps
+   * - ``memmingen_et_slow.spef``, ``memmingen_et_fast.spef``
+     - extracted parasitics
+   * - ``memmingen_et_func.sdc``, ``memmingen_et_shift.sdc``
+     - the constraints of each mode, with every port budget tied to its
+       reference register, as the routed design reads them
+
+The abstract blocks every layer that the block uses over the whole L and
+leaves the notch free. Its SIZE is still the 2H by H box, because LEF
+describes an outline other than a rectangle only through an OVERLAP layer,
+which the kit's technology LEF leaves out. The design that places the block
+must allow the converter's macro to overlap that box in the notch.
+
+Each Liberty view is written in a session that loads its own corner alone,
+so that the fast view cannot take the slow corner's clock-to-output. The
+constraints for the views leave out ``set_driving_cell``, because the design
+above supplies the real drivers, and the timing model would count a driving
+cell into its arcs.
+
 Flow and checks
 ---------------
 
@@ -287,6 +368,16 @@ netlist with its chains as ``placed.v``.
    * - ``make place``
      - first placement and chains, timing-driven global placement, repair,
        detailed placement, the report and ``build/flow/reports/placed.png``
+   * - ``make cts``
+     - clock trees, SRAM clocks, port budgets and timing repair, and the
+       report
+   * - ``make route``
+     - global route with repair, detailed route and fill
+   * - ``make final``
+     - ECO stage, final report and SPEF, ``final.def``, ``final.gds``, the
+       report and ``build/flow/reports/final.png``
+   * - ``make handoff``
+     - the hand-off views
    * - ``make flow-ci``
      - through global placement, then the report and both checks below
    * - ``make check-floorplan``

@@ -64,6 +64,32 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/write_placed.tcl
 export PLACED_DEF             = $(WORK_HOME)/results/placed.def
 export PLACED_NETLIST         = $(WORK_HOME)/results/placed.v
 
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the port budgets have been set again from the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS               = -root_buf BUFx12f_ASAP7_75t_L \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                                -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export SRAM_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD        = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# ECO
+# Rounds of repair on the routed design, run only while it misses these margins (ps). Hold keeps
+# 10 ps because flat timing at the chip level reads hold inside the block 4 to 6 ps worse.
+export ECO_ROUNDS       = 2
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 10
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
+
 # REPORTS
 # The two one-cycle loops, whose slack every run reports
 export LOOP_REGISTERS = u_slew.command_q u_lms.accumulator_q

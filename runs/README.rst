@@ -59,3 +59,35 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 2
      - not routed
      - 3,817.2
+   * - `003 <003-clock-tree-and-route.rst>`__
+     - clock tree, SRAMs on the register tree
+     - 19.3
+     - 0.0
+     - 9.9
+     - not routed
+     - not routed
+     - 3,983.3
+   * - `003 <003-clock-tree-and-route.rst>`__
+     - global route
+     - 17.7
+     - 0.0
+     - 10.0
+     - 0
+     - not routed
+     - 4,013.8
+   * - `003 <003-clock-tree-and-route.rst>`__ before
+     - detailed route, hold margin 10 ps, sign-off
+     - 24.9
+     - 0.0
+     - 5.6
+     - 0
+     - 0
+     - 4,013.8
+   * - `003 <003-clock-tree-and-route.rst>`__
+     - detailed route and ECO at 10 ps of hold, sign-off
+     - 24.9
+     - 0.0
+     - 13.6
+     - 0
+     - 0
+     - 4,045.3

@@ -1,0 +1,121 @@
+Memmingen-ET clock trees
+========================
+
+The block has two clock trees, one for ``clk`` (1.0 ns) and one for
+``axi_clk`` (2.0 ns). Both are built after detailed placement from buffers
+alone, so every register sees the rising edge of its port. The ``clk`` pin
+sits on the north edge at x = H, above the inner corner of the L. The
+``axi_clk`` pin is with the AXI pins in the north-west corner, next to the
+bridge that it clocks.
+
+Tree
+----
+
+The tree builder takes these settings (``flow/config.mk``, ``CTS_ARGS``):
+
+* LVT buffers only, BUFx12f at the root and BUFx12f, BUFx8 or BUFx4f below
+  it, because the flops and clock buffers use LVT.
+* A skew limit of 40 ps, which the builder splits between the tree itself
+  and a reserve for legalization and routing.
+* Wires are estimated with M5's resistance and capacitance, because the
+  tree is routed on M4 and above. The platform's clock wire has 2.7 times
+  M5's resistance. The tool prices the trunks by the layers that they will
+  take anyway, so this setting reaches mainly the leaf nets.
+
+The 80 clock gates of the RTL stay where synthesis put them. The builder
+balances each gated branch against the free-running part of the tree, so a
+gate's own input is clocked up to 130 ps ahead of the registers behind it.
+
+.. list-table:: Trees of the routed design (run 003)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - buffers
+     - levels
+     - latency at SS (ps)
+   * - ``clk``
+     - 3,798
+     - 251
+     - 6 to 7
+     - 217 mean
+   * - ``axi_clk``
+     - 108
+     - 16
+     - 4
+     - 118 mean
+
+``scan_en`` is no clock, but it reaches every flop's scan enable and every
+clock gate's test enable, 3,986 pins. The repair after placement builds it
+into a tree of 218 buffers and inverters in ten levels, and sign-off finds
+no slew, load or fanout miss on it in either mode.
+
+SRAM clocks
+-----------
+
+The tree builder would give the nine SRAMs a tree of their own and clock
+them well ahead of the registers. Their clock pins are therefore taken off
+the clock net before the tree is built (``flow/pre_cts.tcl``) and hung on
+the register tree afterwards (``flow/post_cts.tcl``). Each SRAM gets a
+BUFx4f of its own at its clock pin, fed from the leaf net of the nearest
+register that no clock gate stops. If that leaf would clock the SRAM later
+than the registers' mean arrival, less ``SRAM_CLOCK_LEAD``, the feed moves up
+the tree one buffer at a time. The SRAMs must never hang behind a clock
+gate, because a gate that closes would stop the memory.
+
+``SRAM_CLOCK_LEAD`` is 0. Each SRAM then lands on a leaf net and is clocked
+10 to 30 ps ahead of the mean register. A lead of 50 ps was tried first. It
+moved the feeds up to the first level of the tree, loaded that net with nine
+long branches, and made every register 28 ps later while one SRAM came
+161 ps early. The smaller lead costs 93 more hold buffers at the tree
+stage, which was the better price (run 003).
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers.
+After the tree is built, ``flow/post_cts.tcl`` marks the tree as built and
+reads the constraints again, so each input and output delay takes as its
+reference the register closest to the mean at every corner. Timing repair
+runs only after that. The saved constraints of every later stage keep those
+reference registers.
+
+The registers at the data ports must lie within 30 ps of the mean arrival of
+their clock at every corner. The routed design keeps them within 7 ps.
+
+Hold
+----
+
+Timing repair after the tree and after global routing keeps 10 ps of hold
+slack in hand (``HOLD_SLACK_MARGIN``). The ECO stage then asks 10 ps of hold
+on the extracted wires (``ECO_HOLD_MARGIN``), because flat timing at the chip
+level reads hold inside a block 4 to 6 ps worse than the block alone. Every
+SRAM input needs 50 ps of hold at every corner, since the SRAMs' views are
+typical only. A margin of 15 ps in the repairs was tried and costs
+400 buffers and 7 ps of setup for 1.4 ps of hold, so the ECO takes that
+step instead (run 003).
+
+Results
+-------
+
+Sign-off figures of the routed design, with extracted parasitics (run 003).
+Paths through an SRAM rest on its typical view with a derate and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - mean latency of ``clk``, SS / FF
+     - 217 ps / 128 ps
+   * - skew of ``clk`` registers
+     - 21 ps
+   * - largest distance of a port register from the mean
+     - 7 ps
+   * - largest clock slew at a register
+     - 27 ps
+   * - setup slack, functional mode, SS
+     - 24.9 ps
+   * - hold slack, both modes, FF
+     - 13.6 ps
