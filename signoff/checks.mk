@@ -1,0 +1,64 @@
+# Each check fails on a missing or unread input.
+.PHONY: four-state scan-shift targets bench signoff
+
+CHECKS := build/checks
+SIGNOFF_CONFIG ?= signoff/memmingen_et.toml
+FINAL_TARGET ?= final
+FINAL_NETLIST ?= build/flow/results/6_final.v
+
+# FOUR-STATE CHECK
+# Both resets at their minimum length from an unknown start, then no control output may be unknown.
+four-state: $(CHECKS)/four_state.f
+	$(FOUR_STATE_COMMAND) > $(CHECKS)/four_state.log 2>&1 || { tail -20 $(CHECKS)/four_state.log; exit 1; }
+	grep "^FOUR-STATE PASS" $(CHECKS)/four_state.log
+
+# SCAN SHIFT
+# Every chain of a netlist with stitched chains, against the flow's chain report. The shift runs 128
+# cycles past the longest reported chain, and at least 64 bits behind each chain are compared.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN_CYCLES ?= $(shell awk '$$5 == "length" && $$6 > longest { longest = $$6 } END { print longest + 128 }' $(SCAN_REPORT))
+SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_MODELS := $(sort $(wildcard tb/models/fakeram*.v))
+
+scan-shift: $(CHECKS)/scan/scan_shift.f
+	$(PYTHON) signoff/scan_shift.py models --netlist $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) \
+	    --keep $(basename $(notdir $(SRAM_MODELS))) --models $(CHECKS)/scan/cells.v
+	$(SCAN_SHIFT_COMMAND) > $(CHECKS)/scan/shift.log 2>&1 || { tail -20 $(CHECKS)/scan/shift.log; exit 1; }
+	$(PYTHON) signoff/scan_shift.py judge --netlist $(SCAN_NETLIST) --models $(CHECKS)/scan/cells.v \
+	    --report $(SCAN_REPORT) --log $(CHECKS)/scan/shift.log
+
+# TARGETS
+# The routed database by default; TARGETS_STAGE=placed reads the placed one before routing exists.
+TARGETS_STAGE ?= final
+TARGETS_DEF = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/results/placed.def,build/flow/results/final.def)
+TARGETS_REPORT = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/reports/3_place.rpt,build/flow/reports/6_final.rpt)
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+targets:
+	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --report $(TARGETS_REPORT) \
+	    --outline build/flow/reports/outline.txt --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	    --lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef
+
+# TESTBENCH
+# Every run of design.json, four at a time, for developers. The sign-off command runs its own.
+BENCH_JOBS ?= 4
+
+bench: $(CHECKS)/bench.f
+	$(PYTHON) signoff/bench.py --command '$(BENCH_COMMAND)' --logs $(CHECKS)/bench --jobs $(BENCH_JOBS)
+
+# SIGN-OFF
+# Builds the design to GDS, then runs the sign-off command and every check above on the final
+# database and netlist. All of them run, so one call shows every miss. The sign-off command has a
+# line of its own, so that make -n only prints it.
+signoff:
+	$(MAKE) --no-print-directory $(FINAL_TARGET)
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) || echo "sign-off command" >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory four-state || echo four-state >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || echo scan-shift >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory targets TARGETS_STAGE=final || echo targets >> $(CHECKS)/signoff.failed
+	@if [ -s $(CHECKS)/signoff.failed ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed); exit 1; fi
+	@echo "make signoff: the sign-off command and every own check passed"
