@@ -127,7 +127,7 @@
       shaped[n] = shape(envelope[n]);
 
     // Memory polynomial and slew limiter with several banks
-    for (int bank = 0; bank < 7; bank++) begin
+    for (int bank = 0; bank < 9; bank++) begin
       for (int index = 0; index < NCOEF; index++) begin
         case (bank)
           1: coefficient[index] = 18'sh1FFFF;
@@ -137,8 +137,17 @@
           default: coefficient[index] = 18'($signed(index < TAPS ? 14'($urandom) : 15'($urandom)));
         endcase
       end
-      if (bank == 0 || bank >= 5)
+      if (bank == 0 || bank == 5 || bank == 6)
         coefficient[0] = coefficient[0] + 18'sh10000;
+
+      // A gain of 1.5 or more, and one below -1.5 against a later tap, with the output kept off both rails. Each puts
+      // the top radix-4 digit of c(1,0) at +2 or -2, which no other bank does unsaturated.
+      if (bank == 7)
+        coefficient[0] = 18'sh18000 + 18'($urandom_range(0, 8191));
+      if (bank == 8) begin
+        coefficient[0] = 18'sh24000;
+        coefficient[1] = 18'sh1FFFF;
+      end
       slew_up = 16'hFFFF;
       slew_down = 16'hFFFF;
       if (bank == 5) begin

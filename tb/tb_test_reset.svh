@@ -312,6 +312,81 @@
         break;
     end
     note($sformatf("AXI reset sweep: %0d of 24 accesses answered before the reset", okay_count));
+
+    read_across_core_reset();
+  endtask
+
+  // ID READ ACROSS A CORE RESET
+  // Edges are the rising edges of axi_clk counted from the release of the core's reset synchronizer. The bridge sees
+  // the core out of reset by edge 3, so a read waiting there must be taken by edge 5, as in an idle bridge, and one
+  // presented later must be answered OKAY. ID keeps its value through a core reset, and the read before leaves
+  // SLEW_UP's value in the read path, so a response taken from stale or reset data shows.
+  localparam int BRIDGE_SEES_CORE_EDGE = 3;
+
+  task automatic read_after_core_release(input int present_edge, input string what);
+    access_t result;
+    int edge_count;
+    int handshake_edge;
+    int limit_edge;
+
+    repeat (2) @(posedge clk);
+    repeat (present_edge) @(posedge axi_clk);
+    @(negedge axi_clk);
+    edge_count = present_edge;
+    handshake_edge = 0;
+    access_now = 1'b1;
+    fork
+      axi_read(ADDR_ID, result);
+      while (handshake_edge == 0 && edge_count < AXI_LIMIT) begin
+        if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
+          handshake_edge = edge_count + 1;
+        @(negedge axi_clk);
+        edge_count++;
+      end
+    join
+    check_either(result, 1'b1, BLOCK_ID, what);
+    if (present_edge >= BRIDGE_SEES_CORE_EDGE && result.resp !== OKAY)
+      fail($sformatf("%s: %s for a read presented after edge %0d", what, response_name(result.resp), present_edge));
+    limit_edge = ((present_edge > BRIDGE_SEES_CORE_EDGE) ? present_edge : BRIDGE_SEES_CORE_EDGE) + 2;
+    if (handshake_edge == 0 || handshake_edge > limit_edge)
+      fail($sformatf("%s: read presented after edge %0d taken at edge %0d, expected by edge %0d", what, present_edge,
+                     handshake_edge, limit_edge));
+  endtask
+
+  task automatic read_across_core_reset();
+    access_t result;
+    int okay_count;
+    int error_count_before;
+    longint release_cycle;
+
+    okay_count = 0;
+    error_count_before = error_count;
+    for (int offset = 0; offset < 40; offset++) begin
+      read_expect(ADDR_SLEW_UP, 32'hFFFF, OKAY, $sformatf("SLEW_UP before the ID read at offset %0d", offset));
+      fork
+        axi_read(ADDR_ID, result);
+        begin
+          wait (s_axi_arvalid === 1'b1);
+          repeat (offset) @(negedge clk);
+          core_reset(16);
+          release_cycle = core_cycle;
+        end
+      join
+      check_either(result, 1'b1, BLOCK_ID, $sformatf("ID read with a core reset %0d core cycles after its valid",
+                                                     offset));
+      if (core_cycle != release_cycle)
+        fail($sformatf("ID read at offset %0d still open when the core reset ended", offset));
+      if (result.resp === OKAY)
+        okay_count++;
+      read_after_core_release(offset % 4 + 1, $sformatf("ID read after the core reset at offset %0d", offset));
+      access_now = 1'b1;
+      wait_bridge_ready($sformatf("after the core reset at offset %0d of an ID read", offset));
+      if (error_count > error_count_before + 10)
+        break;
+    end
+    note($sformatf("ID read sweep: %0d of 40 reads answered OKAY, the rest SLVERR", okay_count));
+    if (okay_count == 0 || okay_count == 40)
+      fail("the ID read sweep did not reach both sides of the core reset");
   endtask
 
   // WATCHDOG TEST
