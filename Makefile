@@ -256,3 +256,8 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# README PICTURE
+# The committed picture is made from the final layout's picture by this rule.
+doc/memmingen_et.png: $(REPORTS)/final.png
+	convert $< -resize 640x -colors 96 $@

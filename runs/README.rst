@@ -19,6 +19,14 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - overflow
      - DRC
      - area (um\ :sup:`2`)
+   * - `synth-first <synth-first.rst>`__
+     - synthesis, TAPS = 4, ideal clocks and no wires
+     - 130
+     - 0.0
+     - not read
+     - not placed
+     - not routed
+     - 3,272 (9,242 with SRAMs)
    * - `001 <001-notch-pins.rst>`__ before
      - detailed route, trial outline at 28%
      - not read

@@ -52,3 +52,39 @@ reason = "the block answers only OKAY and SLVERR, so the low bit of each respons
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the block grants every access the same way, whatever its protection type"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously at the port and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the AXI reset is asserted asynchronously at the port and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset"]
+modes = ["func"]
+reason = "the bridge sees the core reset through a two-flop synchronizer, so it refuses accesses while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_bridge.bridge_request", "u_regs.core_acknowledge", "u_regs.irq_level"]
+reason = "the four-phase request and acknowledge and the interrupt level each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_bridge.bridge_write", "u_axi_bridge.bridge_address", "u_axi_bridge.bridge_write_data"]
+reason = "direction, address and write data are held from flops while the request is high and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data", "u_regs.core_error"]
+reason = "read data and status are held from flops while the acknowledge is high and taken only once the synchronized acknowledge is seen"
