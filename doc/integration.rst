@@ -70,3 +70,51 @@ The static IR-drop limit of 3% per rail holds for the block fed at its own M9
 pins. At the chip level the drop of the chip's grid down to those pins adds to
 the block's own, so the chip's share and the block's share must together stay
 within the budget of the transmit chain.
+
+Vt mix and loop slack
+---------------------
+
+Figures from ``make targets`` on the routed layout of run 003. Cells are
+counted by the threshold suffix of their names. Taps, fill and the SRAMs are
+left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vt
+     - cells
+     - share of cells
+     - share of cell area
+   * - LVT
+     - 15,021
+     - 55.9%
+     - 74.7%
+   * - RVT
+     - 9,921
+     - 37.0%
+     - 20.7%
+   * - SLVT
+     - 1,906
+     - 7.1%
+     - 4.6%
+
+SLVT stays far under its 35% budget. Synthesis maps to LVT and SLVT only, and
+the RVT cells are buffers and small gates that timing and hold repair chose
+where they had slack, which lowers leakage. Flops and clock buffers are LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - one-cycle loop
+     - setup at SS
+     - hold at FF
+   * - slew limiter ``u_slew.command_q``
+     - +102.5 ps
+     - +15.2 ps
+   * - training accumulator ``u_lms.accumulator_q``
+     - +225.2 ps
+     - +19.3 ps
+
+Neither loop sets the clock. The worst setup path of the block (+24.9 ps at
+sign-off) lies elsewhere, so the slew limiter, the nearer of the two loops,
+still has about 100 ps in hand at 1.0 GHz.

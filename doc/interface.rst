@@ -138,7 +138,10 @@ AXI4-Lite
 
 The bridge serves one access at a time. It raises ``awready`` and ``wready``
 together, in one cycle, when both ``awvalid`` and ``wvalid`` are high, and
-``arready`` when ``arvalid`` is high. It accepts no new access until the
+``arready`` when ``arvalid`` is high. The ready outputs come from flops, so
+they rise in the ``axi_clk`` cycle after the valids are first seen. A normal
+read takes about 6 ``axi_clk`` cycles from the address handshake to
+``rvalid``. It accepts no new access until the
 response of the previous one has been taken. When a read and a write are both
 waiting in the same cycle, the write is served first.
 
