@@ -99,3 +99,11 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,045.3
+   * - `004 <004-signoff.rst>`__
+     - whole sign-off run, SIGNOFF PASS
+     - 24.9
+     - 0.0
+     - 13.6
+     - 0
+     - 0
+     - 4,045.3
