@@ -236,7 +236,7 @@ model-test ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
