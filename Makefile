@@ -261,3 +261,9 @@ ci:
 # The committed picture is made from the final layout's picture by this rule.
 doc/memmingen_et.png: $(REPORTS)/final.png
 	convert $< -resize 640x -colors 96 $@
+
+# REGION DENSITY
+# Density of the forward path and of the band at the inner corner, of the placed or the final layout.
+DENSITY_DEF ?= $(RESULTS)/placed.def
+region-density:
+	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/region_density.tcl DENSITY_DEF=$(abspath $(DENSITY_DEF)) 2>&1 | grep -v "^\[INFO"

@@ -110,5 +110,6 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - high
      - SRAMs along the north edge. The forward path gets about 125 x 80 um
        at about 56%.
-     - placement run ``runs/002-first-placement.rst``: density and
+     - placement run ``runs/002-first-placement.rst``: forward-path density
+       (``make region-density``, 46.8% after global placement) and
        congestion of the first placement

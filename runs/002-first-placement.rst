@@ -140,3 +140,34 @@ Not checked
 
 Clock tree, routing, parasitics, the supply drop and power were not run on
 this placement. SRAM timing rests on the typical view with its derate.
+
+Forward-path density
+--------------------
+
+The design review found the forward path packed into one quarter at 72%. The
+plan moved the SRAMs to the north edge and gave the forward path the west
+square below them. ``make region-density`` (``flow/region_density.tcl``)
+counts the logic cells whose centres lie in that region, without taps and
+fill, over its area less the shaping table. It was run later on this run's
+global placement and on the routed layout of run 003:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - global placement
+     - routed (run 003)
+   * - forward path, west square below the SRAM row
+     - 109.6 x 64.8
+     - 46.8%
+     - 49.1%
+   * - band between the SRAM row and the notch
+     - 109.6 x 10.0
+     - 40.7%
+     - 44.1%
+
+The plan expected about 125 x 80 um at 56%. The netlist is half the planned
+size, so the region and its density both came out lower, and the worst gcell
+of the routed layout is at the inner corner of the L, not in the forward path
+(run 003).

@@ -1,0 +1,49 @@
+# Density of the forward path below the north SRAM row, and of the band between that row and the notch.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DENSITY_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set height [expr {[$die yMax] / $dbu}]
+
+# NORTH SRAM ROW
+set row_bottom $height
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_capture* [$inst getName]]} {
+        set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin] / $dbu)}]
+    }
+}
+puts [format "north SRAM row from y = %.2f um" $row_bottom]
+
+# REGIONS
+# Logic cells count by their centre; taps and fill are left out.
+set regions [list \
+    "forward path" 0 0 $height $row_bottom \
+    "band at the inner corner" $height [expr {$height / 2}] [expr {2 * $height}] $row_bottom]
+foreach {name x0 y0 x1 y1} $regions {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] eq "CORE"} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set free [expr {($x1 - $x0) * ($y1 - $y0) - $macros}]
+    puts [format "%s: %.1f x %.1f um, logic cells %.1f um2, SRAM %.1f um2, density %.1f%%" \
+        $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $cells $macros [expr {100.0 * $cells / $free}]]
+}
