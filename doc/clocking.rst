@@ -64,10 +64,10 @@ the tree one buffer at a time. The SRAMs must never hang behind a clock
 gate, because a gate that closes would stop the memory.
 
 ``SRAM_CLOCK_LEAD`` is 0. Each SRAM then lands on a leaf net and is clocked
-10 to 30 ps ahead of the mean register. A lead of 50 ps was tried first. It
-moved the feeds up to the first level of the tree, loaded that net with nine
-long branches, and made every register 28 ps later while one SRAM came
-161 ps early. The smaller lead costs 93 more hold buffers at the tree
+10 to 26 ps ahead of the mean register. A lead of 50 ps was tried first. It
+moved the feeds up to the first level of the tree, loaded one net near the
+root with eight long branches, and made every register 28 ps later while one
+SRAM came 161 ps early. The smaller lead costs 93 more hold buffers at the tree
 stage, which was the better price (run 003).
 
 Port budgets

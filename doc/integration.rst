@@ -9,7 +9,7 @@ Views
 -----
 
 ``make handoff`` builds every view from the committed sources into
-``build/handoff/``:
+``build/flow/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +20,14 @@ Views
      - ``memmingen_et.gds``
    * - abstract
      - ``memmingen_et.lef``
-   * - timing, one per corner
-     - ``memmingen_et_ss.lib``, ``memmingen_et_tt.lib``, ``memmingen_et_ff.lib``
+   * - timing of the functional mode, SS and FF
+     - ``memmingen_et_slow.lib``, ``memmingen_et_fast.lib``
    * - netlist
      - ``memmingen_et.v``
    * - parasitics, one per corner
-     - ``memmingen_et_ss.spef``, ``memmingen_et_ff.spef``
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``memmingen_et_slow.spef``, ``memmingen_et_fast.spef``
+   * - constraints, one per mode
+     - ``memmingen_et_func.sdc``, ``memmingen_et_shift.sdc``
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the driving-cell lines. With several corners loaded
@@ -37,16 +37,20 @@ the chip level.
 Placement
 ---------
 
-* The macro is L-shaped. Its abstract is the bounding box with the notch
-  covered by an overlap obstruction, so the converter macro can be placed in
-  the notch. Nothing of the block is placed, routed or pinned there.
+* The macro is L-shaped. Its abstract has the size of the 2H by H bounding
+  box, with obstructions over the L only, and leaves the notch free. The
+  kit's technology LEF has no overlap layer, so the chip's floorplan must
+  allow the converter macro to overlap the box in the notch. Nothing of the
+  block is placed, routed or pinned there.
 * The command pins (``cmd_*``) sit on the notch's east-facing edge and the
   sense pins (``sense_*``) on its south-facing edge, facing the converter.
   The I/Q pins are on the west edge, the AXI4-Lite pins and ``irq`` on the
-  north edge, west part, and ``clk`` and ``rst_n`` on the north edge at the
-  inner corner of the L.
-* Signals use M1 to M7. The block's supply pins are its M9 straps. The chip's
-  M9 and higher layers may cross the block, away from those straps.
+  north edge, west part, ``clk`` and ``rst_n`` on the north edge at the
+  inner corner of the L, and the scan ports on the west edge, upper part.
+* Signals use M1 to M7. The block's supply pins are its M9 straps. The
+  abstract obstructs every layer up to M9 and the pad layer over the whole
+  L, so the chip routes nothing across the block and connects its supply to
+  those straps.
 
 Clocks and resets
 -----------------

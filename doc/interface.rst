@@ -48,7 +48,8 @@ into a flop, and outputs come straight from one.
      - out
      - 16
      - clk
-     - supply command, unsigned; holds its value between commands
+     - supply command, unsigned; holds its value between commands, 0 after
+       the core reset
    * - ``sense_valid``
      - in
      - 1
@@ -107,8 +108,8 @@ into a flop, and outputs come straight from one.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in/out
      - 16
-     -
-     - scan chains
+     - clk, axi_clk
+     - scan chains; chain 15 on ``axi_clk``, chains 0 to 14 on ``clk``
 
 I/Q stream
 ----------
@@ -117,7 +118,9 @@ Within a burst the front end presents a sample every 2 or 3 cycles. A gap of
 4 cycles or more ends the burst, and the next sample starts a new one. A
 sample whose ``iq_valid`` comes in the cycle right after an accepted sample is
 dropped, and ``IRQ_STATUS.SPACING_ERROR`` is set. Samples are not accepted
-while ``CTRL.FWD_ENABLE`` is 0 or the core is in reset.
+while ``CTRL.FWD_ENABLE`` is 0 or the core is in reset, and such a valid sets
+no ``SPACING_ERROR``. Samples accepted before ``FWD_ENABLE`` is cleared still
+give their commands.
 
 Every accepted sample gives two commands in consecutive cycles. The first
 (from the even interpolated sample) is on ``cmd_data`` 28 cycles after the
@@ -125,25 +128,34 @@ sample was on ``iq_i`` and ``iq_q`` with ``iq_valid`` high, that is 27 cycles
 after it sat in the input register. The latency does not depend on the
 spacing. At the end of a burst the last sample's commands still come out.
 
+The shaping table has no reset value, so every ``TABLE`` word that the
+envelope can address must be written before the forward path is enabled.
+
 Sense stream
 ------------
 
 ``sense_valid`` and ``sense_data`` are registered at the port. A sample is
 expected about every 4 cycles (245.76 MS/s). Its value is held in the sense
 input register until the next one arrives. The sense stream only feeds the
-capture.
+capture. The sense input register has no reset value, so a capture must
+start after the first sense sample. A sample presented under the core reset
+is ignored, and the register keeps its value through the reset.
 
 AXI4-Lite
 ---------
 
 The bridge serves one access at a time. It raises ``awready`` and ``wready``
-together, in one cycle, when both ``awvalid`` and ``wvalid`` are high, and
+together, for one cycle, when both ``awvalid`` and ``wvalid`` are high, and
 ``arready`` when ``arvalid`` is high. The ready outputs come from flops, so
-they rise in the ``axi_clk`` cycle after the valids are first seen. A normal
-read takes about 6 ``axi_clk`` cycles from the address handshake to
-``rvalid``. It accepts no new access until the
-response of the previous one has been taken. When a read and a write are both
-waiting in the same cycle, the write is served first.
+they rise in the ``axi_clk`` cycle after the valids are first seen, and the
+valids must be held until then, as AXI requires. A register read takes
+6 ``axi_clk`` cycles from the address handshake to ``rvalid`` in the
+testbench, and a window access a few core cycles more. A new access is
+accepted only after the response of the previous one has been taken and the
+handshake with the core has returned to idle (the acknowledge seen low).
+A write waits until both ``awvalid`` and ``wvalid`` are high. When a read and
+such a write are waiting in the same cycle, the write is served first, and a
+read is served ahead of a write address whose data has not yet come.
 
 Responses are OKAY (0) or SLVERR (2). SLVERR is given, and nothing is written,
 for:
@@ -153,12 +165,23 @@ for:
   request to the core);
 * a write to a read-only register, or a read of ``COMMAND``;
 * an access to a window while its resource is busy, as listed below;
-* an access while the core is in reset (seen through a synchronizer);
-* an access the watchdog ended after 256 ``axi_clk`` cycles, and every access
-  after it until the abandoned request has been acknowledged and released or
-  the core has been reset.
+* an access that arrives while the bridge sees the core in reset (through a
+  synchronizer);
+* every access after a watchdog expiry until the abandoned request has been
+  acknowledged and released or the core has been reset.
 
-Reads have no side effects. A read answered with SLVERR returns 0.
+Two more cases answer SLVERR although a write may still take effect:
+
+* The watchdog ends an access whose request is still out 256 ``axi_clk``
+  cycles after it was raised, so the response comes 257 cycles after the
+  address handshake. The request stays up, and the core performs the write
+  once it answers.
+* A core reset ends an access in flight. A write that the core performed
+  before the reset stays in a ``TABLE`` word, and every register goes back
+  to its reset value.
+
+Reads have no side effects. A read answered with SLVERR returns 0. A write
+to ``COMMAND`` is answered OKAY even when a start in it is ignored.
 
 Address map
 -----------
@@ -271,17 +294,32 @@ Address map
      - not reset
      - sense lanes, laid out as the envelope lanes
 
-Coefficient indices with m >= TAPS are not implemented and answer SLVERR.
-Unused register bits read as 0 and are ignored on writes.
+Coefficient indices with m >= TAPS are not implemented and answer SLVERR, as
+do indices 12 to 15 (0x0130 to 0x013C and 0x01B0 to 0x01BC). The identity
+reads as 0x0001_0000 in ``COEF_ACTIVE[0]`` and 0x4000_0000 in
+``COEF_SHADOW[0]``, with every other coefficient 0. Capture words beyond
+``CAPTURE_COUNT`` keep earlier contents. ``CAPTURE_COUNT`` is cleared when a
+capture starts and counts up while it runs. ``LMS_UPDATES`` and
+``LMS_FIRST_SENSE`` are cleared when a pass starts. Unused register bits read
+as 0 and are ignored on writes.
 
 The command bits act in the core cycle in which the write is performed. A
 start is ignored while the capture or the LMS is busy, and when one write
 sets both ``CAPTURE_START`` and ``LMS_START``, only the capture starts. A
-second ``SWAP`` while one is pending changes nothing.
+second ``SWAP`` while one is pending changes nothing, and that includes a
+``SWAP`` written in the cycle in which the pending swap is carried out. An
+LMS pass started with ``CAPTURE_COUNT`` at 0 ends at once with no update.
 
 ``IRQ_STATUS`` bits are set by their events: the end of a capture, the end of
 an LMS pass, a completed swap and a dropped I/Q sample. Writing 1 clears a
 bit. An event in the same cycle as the clearing write leaves the bit set.
+``IRQ_STATUS`` reads the bits whether they are enabled or not.
+
+``irq`` follows (``IRQ_STATUS`` & ``IRQ_ENABLE``) through one ``clk`` flop and
+three ``axi_clk`` flops, so it changes 2 to 3 ``axi_clk`` cycles after the
+status, plus one ``clk`` cycle. After a write that clears the last enabled
+bit, ``irq`` is low at the latest one ``axi_clk`` cycle after ``bvalid``
+rises.
 
 Shared resources
 ----------------
@@ -350,7 +388,60 @@ follows.
        synchronizer releases)
    * - AXI reset while a request is out
      - no response; the request drops; the core drops its acknowledge when
-       it sees the request low; a write the core had already performed
-       stays
+       it sees the request low; a write whose request the core had seen
+       stays, even if the core performs it after the AXI reset began
    * - first access after the AXI reset
      - the request is raised once the acknowledge has been seen low
+
+Resets
+------
+
+Each reset passes a two-flop synchronizer on its own clock. A domain enters
+reset at the second rising edge of its clock at which the port is sampled
+low and leaves it at the second edge at which the port is sampled high. The
+minimum lengths, and what each reset clears inside, are in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - under the core reset (``rst_n``)
+     - under the AXI reset (``axi_rst_n``)
+   * - ``iq_valid``
+     - ignored, no ``SPACING_ERROR``
+     - not affected
+   * - ``sense_valid``
+     - ignored; the sense register keeps its value
+     - not affected
+   * - ``cmd_valid``, ``cmd_data``
+     - 0 from the third ``clk`` edge after ``rst_n`` falls
+     - not affected
+   * - AXI ready outputs
+     - accesses answered with SLVERR, as in the handshake table
+     - low from the third ``axi_clk`` edge after ``axi_rst_n`` falls
+   * - ``bvalid``, ``rvalid``
+     - an access in flight ends with SLVERR
+     - low from the same edge; an access in flight gets no response
+   * - ``irq``
+     - falls, because ``IRQ_STATUS`` is cleared
+     - low from the same edge, then follows the status again
+
+After the core reset, a ``sense_valid`` sampled at the third edge at which
+``rst_n`` is high is the first that counts. I/Q samples are accepted again once
+``CTRL.FWD_ENABLE`` has been written. After the AXI reset, an access whose
+valids are up from the first cycle gets its ready at the fourth ``axi_clk``
+edge after ``axi_rst_n`` rises, or at the third with SLVERR while the bridge
+sees the core in reset.
+
+Scan
+----
+
+With ``scan_en`` high every flop shifts from ``scan_in[i]`` to
+``scan_out[i]`` on the clock of its chain, at up to 100 MHz. In the RTL the
+chains are not yet stitched and ``scan_out`` is 0. In the routed layout of
+run 003 chains 0 to 14 hold 253 or 254 ``clk`` flops and chain 15 the 108
+``axi_clk`` flops. The flops have an inverting output only, so a chain passes
+its pattern true or inverted, as the inverters of the stitched netlist
+decide. The stitching step lists each chain's clock, length and end flops in
+``build/flow/reports/scan_chains.txt``.

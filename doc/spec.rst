@@ -84,7 +84,7 @@ The magnitude is computed by a vectoring CORDIC with 10 micro-rotations. Its
 error after n rotations is below 2^(1-2n) of full scale, so 10 rotations are
 enough for a 16-bit envelope.
 
-1. ``x = |I| * 16``, ``y = |Q| * 16`` (|-32768| is 32768).
+1. ``x = |I| * 16``, ``y = |Q| * 16`` (``|-32768|`` is 32768).
 2. If ``y > x``, swap x and y (octant swap).
 3. For i = 0 to 9: if ``y >= 0`` then ``x, y = x + (y >> i), y - (x >> i)``,
    else ``x, y = x - (y >> i), y + (x >> i)``. Both updates use the old x and
@@ -448,15 +448,18 @@ its enable.
 valid flags and the core reset flag's crossing to the bridge (two ``clk`` and
 three ``axi_clk`` cycles). No port accepts a transfer while the logic behind
 it is in reset: ``iq_valid`` and ``sense_valid`` are ignored under the core
-reset and the AXI ready outputs are low under the AXI reset.
+reset and the AXI ready outputs are low under the AXI reset. The sense input
+register has no reset, so it keeps the last sample taken before the core
+reset.
 
 Test
 ----
 
 Every flop is a scan flop, and the chains never mix clocks. There are 16
 chains (``scan_in[15:0]``, ``scan_out[15:0]``) stitched by location after
-global placement, each of about equal length. Chain 15 holds only the
-``axi_clk`` flops, and chains 0 to 14 the ``clk`` flops. ``scan_en`` drives the clock gates' test enables. Shift
+global placement. Chain 15 holds only the ``axi_clk`` flops (108), and chains
+0 to 14 share the ``clk`` flops in equal parts (253 or 254 each). ``scan_en``
+drives the clock gates' test enables. Shift
 runs at 100 MHz on both clocks. In the RTL the scan outputs are tied low until
 the chains are stitched.
 

@@ -115,22 +115,28 @@ module memmingen_et
   logic                   sense_clk;
   logic                   sense_loaded;
 
+  // The sense register keeps its value through a core reset, so a sample
+  // offered while the core is in reset must not load it.
+  logic sense_offered;
+
+  assign sense_offered = sense_valid & ~core_reset;
+
   et_clock_gate u_sense_gate (
     .clk         (clk),
-    .enable      (sense_valid),
+    .enable      (sense_offered),
     .test_enable (scan_en),
     .gated_clk   (sense_clk)
   );
 
   always_ff @(posedge clk) begin
-    sense_valid_q <= sense_valid;
+    sense_valid_q <= sense_offered;
   end
 
   always_ff @(posedge sense_clk) begin
     sense_data_q <= sense_data;
   end
 
-  assign sense_loaded = sense_valid_q & ~core_reset;
+  assign sense_loaded = sense_valid_q;
 
   // FORWARD PATH
   logic                          cordic_valid;
