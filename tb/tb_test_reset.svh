@@ -314,6 +314,7 @@
     note($sformatf("AXI reset sweep: %0d of 24 accesses answered before the reset", okay_count));
 
     read_across_core_reset();
+    sense_across_core_reset();
   endtask
 
   // ID READ ACROSS A CORE RESET
@@ -387,6 +388,92 @@
     note($sformatf("ID read sweep: %0d of 40 reads answered OKAY, the rest SLVERR", okay_count));
     if (okay_count == 0 || okay_count == 40)
       fail("the ID read sweep did not reach both sides of the core reset");
+  endtask
+
+  // SENSE REGISTER ACROSS A CORE RESET
+  // Rising edges of clk are counted from the fall of rst_n. Edges 17 and 18 are the first two at which rst_n is high
+  // again, where a sense_valid still does not count. The first three edges are left out, because the entry edge of
+  // the sense register's reset is not specified.
+  localparam logic [11:0] SENSE_BEFORE_RESET = 12'h123;
+  localparam logic [11:0] SENSE_UNDER_RESET = 12'hABC;
+
+  function automatic bit sense_under_reset_edge(input int count);
+    return count inside {[5:8], [12:18]};
+  endfunction
+
+  task automatic sense_across_core_reset();
+    logic [31:0] value;
+    logic [15:0] lane;
+    bit reached;
+    int slots;
+    int wrong;
+
+    // One sample before the reset
+    @(negedge clk);
+    sense_valid = 1'b1;
+    sense_data = SENSE_BEFORE_RESET;
+    @(negedge clk);
+    sense_valid = 1'b0;
+    repeat (8) @(negedge clk);
+
+    // Samples under the reset, up to its last cycle, and new data held after it
+    fork
+      core_reset(16);
+      begin
+        wait (rst_n === 1'b0);
+        sense_data = SENSE_UNDER_RESET;
+        for (int count = 1; count <= 18; count++) begin
+          @(posedge clk);
+          @(negedge clk);
+          sense_valid = sense_under_reset_edge(count + 1);
+        end
+      end
+    join
+    access_now = 1'b1;
+    wait_bridge_ready("after the core reset with sense samples");
+
+    // Capture of a short burst with no sense sample
+    for (int a = 0; a < 256; a++)
+      write_register(ADDR_TABLE + 16'(4 * a), {16'h0100, 8'(a), 8'h00});
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_COMMAND, COMMAND_CAPTURE_START);
+    read_expect(ADDR_STATUS, 32'h1, OKAY, "STATUS after CAPTURE_START with no sense sample since the reset");
+    make_burst(40, MAX_CYCLES, 0, 1'b0);
+    play_stimulus();
+    check_commands("burst for the capture after sense samples under the core reset", -1);
+    wait_status(STATUS_CAPTURE_BUSY, 1'b0, 2000, "capture after sense samples under the core reset", reached);
+    read_register(ADDR_IRQ_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("CAPTURE_DONE not set after the capture (IRQ_STATUS %s)", hex32(value)));
+    read_register(ADDR_CAPTURE_COUNT, value);
+    slots = int'(value[12:0]);
+    if (slots != 2 * accepted_count)
+      fail($sformatf("CAPTURE_COUNT %0d after a burst of %0d samples, expected %0d", slots, accepted_count,
+                     2 * accepted_count));
+    if (slots == 0) begin
+      fail("no slot captured, so the sense register is not judged");
+      return;
+    end
+
+    // Every slot holds the sample from before the reset, and none is new
+    wrong = 0;
+    for (int slot = 0; slot < slots; slot += 2) begin
+      read_register(ADDR_CAPTURE_SENSE + 16'(8 * (slot / 4) + 4 * ((slot / 2) % 2)), value);
+      for (int half = 0; half < 2 && slot + half < slots; half++) begin
+        lane = value[16 * half +: 16];
+        if (lane[12:0] !== {1'b0, SENSE_BEFORE_RESET}) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("sense slot %0d holds 0x%03h with new %b, expected 0x%03h from before the core reset%s",
+                           slot + half, lane[11:0], lane[12], SENSE_BEFORE_RESET,
+                           (lane[11:0] === SENSE_UNDER_RESET) ? ", so a sample under the reset was taken" : ", new 0"));
+        end
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("%0d of %0d sense slots wrong in all", wrong, slots));
+    note($sformatf("sense register across a core reset: %0d slots captured, %0d wrong", slots, wrong));
+    write_register(ADDR_CTRL, 32'h0);
   endtask
 
   // WATCHDOG TEST
