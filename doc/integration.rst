@@ -78,7 +78,7 @@ within the budget of the transmit chain.
 Vt mix and loop slack
 ---------------------
 
-Figures from ``make targets`` on the routed layout of run 003. Cells are
+Figures from ``make targets`` on the routed layout of run 005. Cells are
 counted by the threshold suffix of their names. Taps, fill and the SRAMs are
 left out.
 
@@ -90,17 +90,17 @@ left out.
      - share of cells
      - share of cell area
    * - LVT
-     - 15,021
-     - 55.9%
-     - 74.7%
+     - 12,119
+     - 44.6%
+     - 63.6%
    * - RVT
-     - 9,921
-     - 37.0%
-     - 20.7%
+     - 12,912
+     - 47.5%
+     - 31.6%
    * - SLVT
-     - 1,906
-     - 7.1%
-     - 4.6%
+     - 2,124
+     - 7.8%
+     - 4.9%
 
 SLVT stays far under its 35% budget. Synthesis maps to LVT and SLVT only, and
 the RVT cells are buffers and small gates that timing and hold repair chose
@@ -113,12 +113,12 @@ where they had slack, which lowers leakage. Flops and clock buffers are LVT.
      - setup at SS
      - hold at FF
    * - slew limiter ``u_slew.command_q``
-     - +102.5 ps
-     - +15.2 ps
+     - +101.9 ps
+     - +15.3 ps
    * - training accumulator ``u_lms.accumulator_q``
-     - +225.2 ps
-     - +19.3 ps
+     - +274.4 ps
+     - +20.5 ps
 
-Neither loop sets the clock. The worst setup path of the block (+24.9 ps at
+Neither loop sets the clock. The worst setup path of the block (+34.3 ps at
 sign-off) lies elsewhere, so the slew limiter, the nearer of the two loops,
 still has about 100 ps in hand at 1.0 GHz.

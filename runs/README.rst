@@ -107,3 +107,11 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,045.3
+   * - `005 <005-sense-under-reset.rst>`__
+     - whole sign-off run after the sense-register fix, SIGNOFF PASS
+     - 34.3
+     - 0.0
+     - 13.4
+     - 0
+     - 0
+     - 4,071.4
