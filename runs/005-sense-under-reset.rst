@@ -76,3 +76,8 @@ it. The port registers now land up to 19.9 ps from the mean clock arrival,
 inside the 30 ps limit but nearer to it than before, so this figure is the
 one to watch when the tree changes. Not judged, as before: antennas (no rules
 in the kit), DRC outside 49 of 242 windows, the SRAMs' insides, glitch power.
+
+``make signoff`` then ran in a fresh clone of commit ``43200df`` with an
+empty build folder. It rebuilt the layout and gave SIGNOFF PASS with
+``record`` passing 17 of 17 figures, and the four-state, scan shift (3,906
+flops in 16 chains) and targets checks passed (8 of 8).
