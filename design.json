@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=training",
       "+test=training_cut",
+      "+test=training_phase",
       "+test=axi",
       "+test=spacing",
       "+test=resets",

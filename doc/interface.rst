@@ -265,7 +265,8 @@ Address map
      - ``LMS_FIRST_SENSE``
      - RO
      - 0
-     - [12] a sense sample was found, [11:0] n0 of the last pass
+     - [16] n0 was found (16 or more sense samples), [15:0] n0 of the last
+       pass, signed
    * - 0x0100 + 4 i
      - ``COEF_ACTIVE[i]``
      - RO

@@ -267,11 +267,27 @@ A capture that ends inside a word writes that word with the missing lanes zero.
 Pairing by count
 ~~~~~~~~~~~~~~~~
 
-Sense samples arrive at 245.76 MS/s, a quarter of the slot rate, but the
-cycle in which one arrives moves by a slot against the slot grid. The LMS
-therefore pairs them by count. Let n0 be the first slot whose ``new`` flag is
-set and s[k] the sense value of the k-th slot with ``new`` set (k = 0, 1, ...).
-Sense sample k belongs to slot n0 + 4k.
+Sense samples arrive at 245.76 MS/s, a quarter of the slot rate, so each
+sense sample belongs to every fourth slot. The cycle in which one arrives
+still moves by a slot against the slot grid, because the slot stream skips a
+cycle about every 59 cycles and the sense interval stretches from 4 to 5
+cycles about as often, at another phase. The LMS therefore pairs by count.
+
+Let a_k be the k-th slot whose ``new`` flag is set (k = 0, 1, ...) and s[k]
+its sense value. Over a stretch of the stream, a_k - 4k takes two adjacent
+values, and which of them the first sample shows depends on where the
+capture started. We therefore take
+
+   n0 = min(a_k - 4k) over k = 0 to 15
+
+and pair sense sample k with slot n0 + 4k for every k. Sixteen samples span
+more than one period of the drift, so n0 falls on the same grid wherever the
+capture starts, and one ``LMS_DELAY`` serves every capture of a stream. A
+sample that arrived before the capture's first slot is flagged in slot 0,
+later than it arrived, which can only raise a_0 and leaves n0 alone. n0 can
+be negative, and a sample whose slot lies before the capture trains nothing.
+A capture with fewer than 16 sense samples has no n0, and an LMS pass over
+it makes no update.
 
 LMS engine (``et_lms``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,9 +299,10 @@ scaled sense updates the shadow bank. For j = 0 to N - 1 in order:
 1. Slot j enters the tap line, which then holds ``p_k[j-m]`` of the basis
    above (the same rounding as the forward path). Entries before slot 0 are
    zero.
-2. Let n = j + D. An update is made when all of these hold: n < N, n >= n0,
-   (n - n0) is a multiple of 4, the sense sample k = (n - n0) / 4 exists,
-   j >= TAPS - 1 and slot j's ``clamp`` flag is clear.
+2. Let n = j + D. An update is made when all of these hold: n0 exists,
+   n < N, n >= n0, (n - n0) is a multiple of 4, the sense sample
+   k = (n - n0) / 4 exists, j >= TAPS - 1 and slot j's ``clamp`` flag is
+   clear.
 3. The error is ``err = sat_s18(x[j] - ((G * s[k] + 128) >> 8))``.
 4. For every k' = 1..3 and m = 0..TAPS-1, the shadow coefficient becomes
    ``sat_s32(shadow + ((err * p_k'[j-m] + 2^(MU-1)) >> MU))``, with no rounding
@@ -301,8 +318,10 @@ in the pass.
 The multiply-accumulate unit forms p2 and p3 of the slot that enters the tap
 line and the error in ``u_lms.accumulator_q``, whose add and saturate close in
 one cycle (the second one-cycle loop). The update multiplier issues one
-coefficient update a cycle. A pass walks one slot per 12 cycles and takes at
-most 12 N + 64 cycles while sense samples arrive about every 4 slots. A sense
+coefficient update a cycle. The walk starts once n0 is known, which takes
+the scanner one read of each sense word up to the sixteenth sample. A pass
+then walks one slot per 12 cycles and takes at most 12 N + 64 cycles while
+sense samples arrive about every 4 slots. A sense
 sample's index is known only once every sense word before it has been read,
 one word a cycle, so a gap of more than about 300 slots in the sense stream
 lengthens the pass by the time the scanner needs to read across it.

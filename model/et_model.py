@@ -18,6 +18,7 @@ CORDIC_ROTATIONS = 10
 HALFBAND_GAIN = 9949
 CAPTURE_SLOTS = 4096
 CAPTURE_WORDS = CAPTURE_SLOTS // 4
+PAIRING_SAMPLES = 16                   # sense samples that fix n0, about one beat of the two rates
 BURST_SPACING = 3                      # largest gap between accepted samples of one burst
 SLOT_DELAY = 18                        # input register to shaping output (even sample)
 COMMAND_DELAY = 27                     # input register to command output register (even sample)
@@ -174,14 +175,17 @@ LmsUpdate = namedtuple("LmsUpdate", "slot sense_slot sense_index error")
 
 
 def pair_by_count(sense_lanes):
+    """n0 is the lowest (arrival slot - 4 k) over the first PAIRING_SAMPLES samples, None for fewer."""
     flagged = [slot for slot, lane in enumerate(sense_lanes) if (lane >> 12) & 1]
     values = [sense_lanes[slot] & 0xFFF for slot in flagged]
-    first = flagged[0] if flagged else None
+    if len(flagged) < PAIRING_SAMPLES:
+        return None, values
+    first = min(slot - 4 * index for index, slot in enumerate(flagged[:PAIRING_SAMPLES]))
     return first, values
 
 
 def lms_pass(envelope, sense_lanes, shadow, taps, delay, gain, mu_shift):
-    """Returns the new shadow bank, the updates made and n0 (None when no sense sample was captured)."""
+    """Returns the new shadow bank, the updates made and n0 (None when too few sense samples were captured)."""
     shadow = list(shadow)
     count = len(envelope)
     first, values = pair_by_count(sense_lanes)
@@ -367,7 +371,7 @@ class EtModel:
             envelope, sense, self.shadow, self.taps,
             self.registers[LMS_DELAY], self.registers[LMS_GAIN], self.registers[LMS_MU_SHIFT])
         self.lms_updates = len(self.lms_records) & 0xFFF
-        self.lms_first_sense = 0 if first is None else (1 << 12) | first
+        self.lms_first_sense = 0 if first is None else (1 << 16) | (first & 0xFFFF)
         self.irq_status |= LMS_DONE
         if self.registers[CTRL] & AUTO_SWAP:
             self.swap_pending = True

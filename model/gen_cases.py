@@ -92,11 +92,13 @@ def supply_modulator(command):
     return (2 * numerator + denominator) // (2 * denominator)
 
 
-def locked_sense(commands, cycles, initial):
-    """Sense sample k measures the command of slot 4k - MODULATOR_DELAY (the sense clock is locked to the slots)."""
+def locked_sense(commands, cycles, initial, first_slot=0):
+    """Sense sample k measures the command of slot 4k - MODULATOR_DELAY (the sense clock is locked to the slots).
+
+    Slots are counted on the front end's grid, and the stream's own slots start at first_slot on it."""
     values = []
     for index, cycle in enumerate(cycles):
-        slot = 4 * index - MODULATOR_DELAY
+        slot = 4 * index - MODULATOR_DELAY - first_slot
         command = initial
         if slot >= 0:
             source = commands[min(slot, len(commands) - 1)]
@@ -272,9 +274,10 @@ def workload(taps):
 TRAINING = {"slew_up": 8000, "slew_down": 2000, "gain": 4097, "mu_shift": 9}
 
 
-def training(taps, name, samples):
-    # one burst, sense starting with it, so that the sense register is loaded before the first slot
-    cycles = iq_cycles(samples)
+def training(taps, name, samples, skip=0):
+    # One burst, sense starting before it, so that the sense register is loaded before the first slot. The burst
+    # leaves out the first skip samples of the front end's grid, which moves the capture against the sense stream.
+    cycles = iq_cycles(samples + skip)[skip:]
     source = ofdm_iq(samples, seed=2, rms=0.3)
     length = cycles[-1] + 40
     iq = [(cycle, i, q) for cycle, (i, q) in zip(cycles, source)]
@@ -286,10 +289,10 @@ def training(taps, name, samples):
     settings += [(et.SLEW_UP, TRAINING["slew_up"]), (et.SLEW_DOWN, TRAINING["slew_down"])]
     apply_writes(forward, settings + [(et.CTRL, et.FWD_ENABLE)])
     commands = copy.deepcopy(forward).run(stimulus(length, iq)).commands
-    ports = stimulus(length, iq, zip(sense, locked_sense(commands, sense, forward.command_q)))
+    ports = stimulus(length, iq, zip(sense, locked_sense(commands, sense, forward.command_q, 2 * skip)))
 
     # pairing by count must give one delay, which the LMS then uses
-    delay = pairing_delay(forward, ports, sense)
+    delay = pairing_delay(forward, ports, sense, 2 * skip)
     lms = [(et.LMS_DELAY, delay), (et.LMS_GAIN, TRAINING["gain"]), (et.LMS_MU_SHIFT, TRAINING["mu_shift"])]
     model = et.EtModel(taps)
     config = apply_writes(model, settings + lms + [(et.CTRL, et.FWD_ENABLE), (et.COMMAND, et.CAPTURE_START)])
@@ -323,21 +326,21 @@ def training(taps, name, samples):
 
     clamped = sum(slot.clamp for slot in result.slots[:model.capture_count])
     moved = [round((after - before) / 2 ** 14) for after, before in zip(shadow, et.EtModel(taps).shadow)]
-    return (f"N {model.capture_count}, D {delay}, updates {model.lms_updates}, "
-            f"n0 {model.lms_first_sense & 0xFFF}, clamped slots {clamped}, "
+    return delay, (f"N {model.capture_count}, D {delay}, updates {model.lms_updates}, "
+            f"n0 {et.signed(model.lms_first_sense & 0xFFFF, 16)}, clamped slots {clamped}, "
             f"coefficient change (active LSB) {moved}")
 
 
-def pairing_delay(model, ports, sense):
+def pairing_delay(model, ports, sense, first_slot=0):
     """Slot distance between the envelope and its sense sample under pairing by count."""
     probe = copy.deepcopy(model)
     slots = probe.run(ports).slots
     flagged = [slot for slot in slots if slot.new]
-    first = slots.index(flagged[0])
+    first, _ = et.pair_by_count([slot.new << 12 for slot in slots])
     delays = set()
     for index, slot in enumerate(flagged):
         measured = max(number for number, cycle in enumerate(sense) if cycle + 1 <= slot.cycle)
-        delays.add(first + 4 * index - (4 * measured - MODULATOR_DELAY))
+        delays.add(first + 4 * index - (4 * measured - MODULATOR_DELAY - first_slot))
     if len(delays) != 1:
         raise AssertionError(f"pairing by count gives delays {sorted(delays)}")
     return delays.pop()
@@ -394,8 +397,15 @@ def main():
     taps = et.read_taps()
     print(f"TAPS {taps}")
     print("workload:", workload(taps))
-    print("training:", training(taps, "training", 2200))
-    print("training_cut:", training(taps, "training_cut", 751))
+    delays = {}
+    for name, samples, skip in (("training", 2200, 0), ("training_cut", 751, 0), ("training_phase", 400, 1)):
+        delays[name], summary = training(taps, name, samples, skip)
+        print(f"{name}:", summary)
+
+    # The phase case meets the sense stream one front-end sample later, at the other phase of the beat between
+    # the two rates, so it must pair with the same delay.
+    if len(set(delays.values())) != 1:
+        raise AssertionError(f"pairing delays differ between the training cases: {delays}")
     print("spacing:", spacing(taps))
     total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"total {total} bytes")

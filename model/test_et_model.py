@@ -161,7 +161,7 @@ def test_pairing_by_count_gives_one_delay():
     slots = result.slots[:model.capture_count]
     lanes = [et.EtModel.lane(model.capture_sense, slot) for slot in range(model.capture_count)]
     first, values = et.pair_by_count(lanes)
-    assert first > 0
+    assert first is not None
 
     by_count = {first + 4 * index - tag for index, tag in enumerate(values)}
     assert len(by_count) == 1
@@ -174,7 +174,31 @@ def test_pairing_by_count_gives_one_delay():
     model.write(et.COMMAND, et.LMS_START)
     assert model.lms_records
     assert all(update.slot == values[update.sense_index] for update in model.lms_records)
-    assert model.read(et.LMS_FIRST_SENSE) == (et.OKAY, (1 << 12) | first)
+    assert model.read(et.LMS_FIRST_SENSE) == (et.OKAY, (1 << 16) | (first & 0xFFFF))
+
+
+def test_pairing_does_not_depend_on_capture_start():
+    model, _ = training_capture(first_sense_cycle=23)
+    lanes = [et.EtModel.lane(model.capture_sense, slot) for slot in range(model.capture_count)]
+    arrivals = [slot for slot, lane in enumerate(lanes) if (lane >> 12) & 1]
+    tags = [lanes[slot] & 0xFFF for slot in arrivals]
+    assert len({slot - tag for slot, tag in zip(arrivals, tags)}) == 2
+
+    # a capture that starts later in the same stream pairs on the same grid
+    delays = {}
+    for start in range(240):
+        first, values = et.pair_by_count(lanes[start:])
+        delays.setdefault(start + first - values[0], []).append(start)
+    assert len(delays) == 1, {delay: starts[:4] for delay, starts in delays.items()}
+
+
+def test_short_capture_does_not_train():
+    envelope = [1000] * 80
+    for samples, found in ((et.PAIRING_SAMPLES - 1, False), (et.PAIRING_SAMPLES, True)):
+        lanes = [sense_lane(50, new=slot % 4 == 2 and slot // 4 < samples) for slot in range(80)]
+        _, updates, first = et.lms_pass(envelope, lanes, [0] * (3 * TAPS), TAPS, 0, 256, 4)
+        assert (first is not None) == found
+        assert bool(updates) == found
 
 
 def test_shadow_keeps_small_updates():

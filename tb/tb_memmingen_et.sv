@@ -157,6 +157,7 @@ module tb_memmingen_et;
       "workload": run_limit_cycles = 300_000.0;
       "training": run_limit_cycles = 400_000.0;
       "training_cut": run_limit_cycles = 300_000.0;
+      "training_phase": run_limit_cycles = 200_000.0;
       "axi": run_limit_cycles = 400_000.0;
       "spacing": run_limit_cycles = 100_000.0;
       "resets": run_limit_cycles = 600_000.0;
@@ -194,7 +195,7 @@ module tb_memmingen_et;
 
   initial begin : training
     wait (test_started);
-    if (test_name == "training" || test_name == "training_cut") begin
+    if (test_name inside {"training", "training_cut", "training_phase"}) begin
       test_training(test_name);
       test_ended = 1'b1;
     end
@@ -242,8 +243,8 @@ module tb_memmingen_et;
 
   initial begin : unknown_test
     wait (test_started);
-    if (!(test_name inside {"workload", "training", "training_cut", "axi", "spacing", "resets", "watchdog",
-                         "datapath"})) begin
+    if (!(test_name inside {"workload", "training", "training_cut", "training_phase", "axi", "spacing", "resets",
+                         "watchdog", "datapath"})) begin
       fail({"unknown test ", test_name});
       test_ended = 1'b1;
     end
