@@ -49,16 +49,24 @@ foreach loop $::env(LOOP_REGISTERS) {
 }
 
 # CLOCK ARRIVALS
-# Late arrival at the slow corner: the spread over the registers of each clock, and how far each
+# Late arrival at the slow corner, which is the insertion delay from the clock port: its spread over
+# every sink of each clock, SRAM clock pins included, then over the registers alone, and how far each
 # SRAM is clocked ahead of its clock's mean register.
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals {}
+    set sinks {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend sinks $arrival
         if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
+            lappend arrivals $arrival
         }
     }
+    set low [tcl::mathfunc::min {*}$sinks]
+    set high [tcl::mathfunc::max {*}$sinks]
+    puts $report [format "clock %s sinks %d insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" \
+        $name [llength $sinks] $low $high [expr {$high - $low}]]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $report [format "clock %s registers %d latency_min_ps %.1f latency_mean_ps %.1f latency_max_ps %.1f" \
         $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
@@ -71,6 +79,57 @@ foreach clock [all_clocks] {
     }
 }
 
+# TREE ROOTS
+# The root of a tree is where it first branches: the end of the chain of single buffers from the
+# clock port. It should lie near the L's centroid, (5H/6, 7H/12).
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set centroid_x [expr {5.0 * $height / 6}]
+set centroid_y [expr {7.0 * $height / 12}]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        utl::error FLW 964 "The clock $name has no port of that name."
+    }
+    set net [$port getNet]
+    set root_x [expr {[lindex [$port getFirstPinLocation] 1] / double($dbu)}]
+    set root_y [expr {[lindex [$port getFirstPinLocation] 2] / double($dbu)}]
+    set root "port"
+    while {1} {
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend loads $pin
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        set inputs 0
+        foreach term [[$inst getMaster] getMTerms] {
+            if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+                incr inputs
+            }
+        }
+        if {$inputs != 1 || [$inst isBlock]} {
+            break
+        }
+        set root [$inst getName]
+        set location [$inst getLocation]
+        set root_x [expr {[lindex $location 0] / double($dbu)}]
+        set root_y [expr {[lindex $location 1] / double($dbu)}]
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    puts $report [format "clock %s root %s x_um %.1f y_um %.1f centroid_distance_um %.1f" $name $root \
+        $root_x $root_y [expr {hypot($root_x - $centroid_x, $root_y - $centroid_y)}]]
+}
+
 # ELECTRICAL
 with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -79,8 +138,6 @@ puts $report "electrical_violations [regexp -all {VIOLATED} $text]"
 
 # AREA AND THRESHOLD VOLTAGES
 # Utilization counts cells and macros, without taps and fill, over the L's own area (1.5 H^2).
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set cells 0
 set slvt 0
 set cell_area 0.0
@@ -98,7 +155,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set l_area [expr {1.5 * $height * $height}]
 puts $report "cells $cells"
 puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
