@@ -266,7 +266,7 @@ Address map
      - RO
      - 0
      - [16] n0 was found (16 or more sense samples), [15:0] n0 of the last
-       pass, signed
+       pass, sign-extended, 0 while [16] is 0
    * - 0x0100 + 4 i
      - ``COEF_ACTIVE[i]``
      - RO
@@ -301,7 +301,8 @@ reads as 0x0001_0000 in ``COEF_ACTIVE[0]`` and 0x4000_0000 in
 ``COEF_SHADOW[0]``, with every other coefficient 0. Capture words beyond
 ``CAPTURE_COUNT`` keep earlier contents. ``CAPTURE_COUNT`` is cleared when a
 capture starts and counts up while it runs. ``LMS_UPDATES`` and
-``LMS_FIRST_SENSE`` are cleared when a pass starts. Unused register bits read
+``LMS_FIRST_SENSE`` are cleared when a pass starts, and ``LMS_FIRST_SENSE``
+takes n0 once the pass has found it. Unused register bits read
 as 0 and are ignored on writes.
 
 The command bits act in the core cycle in which the write is performed. A

@@ -285,7 +285,8 @@ more than one period of the drift, so n0 falls on the same grid wherever the
 capture starts, and one ``LMS_DELAY`` serves every capture of a stream. A
 sample that arrived before the capture's first slot is flagged in slot 0,
 later than it arrived, which can only raise a_0 and leaves n0 alone. n0 can
-be negative, and a sample whose slot lies before the capture trains nothing.
+be negative (down to -45, since a_k >= k), and a sample whose slot lies
+before the capture trains nothing.
 A capture with fewer than 16 sense samples has no n0, and an LMS pass over
 it makes no update.
 
@@ -407,6 +408,10 @@ area.
    * - total
      - 48,000
      - 22,537
+
+The netlist at RTL freeze has 22,604 cells, 3,922 of them flops, and the LMS
+engine has 5,474 of them after the pairing change of design review finding
+11.
 
 All 3 TAPS products of the polynomial share one compressor tree in
 carry-save form, and the active bank is held as radix-4 digits, so that unit

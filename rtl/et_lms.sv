@@ -14,7 +14,7 @@ module et_lms
   output logic                          done,              // one-cycle pulse at the end of a pass
   output logic [11:0]                   updates,
   output logic                          first_found,
-  output logic [11:0]                   first_slot,        // n0
+  output logic [12:0]                   first_slot,        // n0, signed, 0 when not found
   // capture read port
   output logic                          read_request,
   output logic                          read_sense,
@@ -74,6 +74,8 @@ module et_lms
   logic [15:0] gain_q;
   logic [4:0]  mu_shift_q;
   logic [10:0] word_count_q;
+  logic        calibration_end;
+  logic        calibration_found;
 
   assign start_accepted = start & ~busy_q;
 
@@ -123,6 +125,8 @@ module et_lms
         end else if (phase_q != PHASE_IDLE) begin
           phase_q <= phase_q + 4'd1;
         end
+        if (calibration_end & ~calibration_found)
+          walking_q <= 1'b0;
       end
     end
   end
@@ -264,8 +268,9 @@ module et_lms
   assign slot_clamp = clamp_flags_q[slot_q[1:0]];
 
   // SENSE SCANNER
-  // The scanner reads the sense words ahead of the walk and hands over the flagged lanes in order, the k-th
-  // of them being sense sample k. A sample that no later slot can pair with is dropped on the way.
+  // The scanner reads the sense words twice. The first scan finds n0 from the first 16 flagged lanes and
+  // hands nothing over. The second starts again at word 0 and hands over the flagged lanes in order, the
+  // k-th of them being sense sample k. A sample that no later slot can pair with is dropped on the way.
   logic [LANE_WIDTH*4-1:0] scan_queue [SCAN_DEPTH];
   logic [1:0]  scan_write_pointer_q;
   logic [1:0]  scan_read_pointer_q;
@@ -281,8 +286,16 @@ module et_lms
   logic        scan_single;
   logic        scan_discard;
   logic        scan_extract;
+  logic        scan_hand_over;
+  logic        scan_restart;
+  logic        calibrating_q;                          // first scan running
   logic        first_found_q;
-  logic [11:0] first_slot_q;
+  logic signed [12:0] first_slot_q;                    // lowest origin so far
+  logic        first_slot_clk;
+  logic        origin_valid_q;
+  logic signed [12:0] origin_q;                        // a_k - 4k
+  logic        origin_clk;
+  logic        origin_lower;
   logic        hold_valid_q;
   logic [12:0] hold_index_q;
   logic [SENSE_WIDTH-1:0] hold_value_q;
@@ -291,7 +304,7 @@ module et_lms
   logic [12:0] keep_from_q;                            // lowest sample index still needed
 
   assign scan_wanted = busy_q
-                     & (walking_q | ~first_found_q)
+                     & (calibrating_q ? ~calibration_found : (walking_q & first_found_q))
                      & (scan_read_word_q != word_count_q)
                      & (scan_reserved_q != 3'(SCAN_DEPTH));
   assign scan_done = (scan_read_word_q == word_count_q) & (scan_reserved_q == 3'd0);
@@ -312,12 +325,71 @@ module et_lms
 
   assign scan_single = (scan_remaining & (scan_remaining - 4'd1)) == 4'd0;
   assign scan_discard = first_found_q & (scan_index_q < keep_from_q);
-  assign scan_extract = (scan_remaining != 4'd0) & (scan_discard | ~hold_valid_q);
+  assign scan_extract = (scan_remaining != 4'd0)
+                      & (scan_discard | ~hold_valid_q)
+                      & ~(calibrating_q & calibration_found);
+  assign scan_hand_over = scan_extract & ~scan_discard & ~calibrating_q;
   assign scan_pop = (scan_entries_q != 3'd0) & ((scan_remaining == 4'd0) | (scan_extract & scan_single));
   assign hold_drop = hold_valid_q & first_found_q & (hold_index_q < keep_from_q);
 
+  // CALIBRATION
+  // The first scan ends at the sixteenth flagged lane, once no word is in flight, or at the end of the
+  // capture. Words left in the queue are thrown away by the restart. The first scan never counts past 16
+  // lanes, so bit 4 of the index marks n0 found.
+  assign calibration_found = scan_index_q[4];
+  assign calibration_end = calibrating_q
+                         & ~origin_valid_q
+                         & (scan_done | (calibration_found & (scan_reserved_q == scan_entries_q)));
+  assign scan_restart = calibration_end & calibration_found;
+
   always_ff @(posedge clk) begin
-    if (reset | start_accepted) begin
+    if (reset) begin
+      calibrating_q <= 1'b0;
+      first_found_q <= 1'b0;
+      origin_valid_q <= 1'b0;
+    end else if (start_accepted) begin
+      calibrating_q <= slot_count != 13'd0;
+      first_found_q <= 1'b0;
+      origin_valid_q <= 1'b0;
+    end else begin
+      origin_valid_q <= calibrating_q & scan_extract;
+      if (calibration_end) begin
+        calibrating_q <= 1'b0;
+        first_found_q <= calibration_found;
+      end
+    end
+  end
+
+  et_clock_gate u_origin_gate (
+    .clk         (clk),
+    .enable      (calibrating_q & scan_extract),
+    .test_enable (scan_en),
+    .gated_clk   (origin_clk)
+  );
+
+  always_ff @(posedge origin_clk)
+    origin_q <= {scan_position_q - 11'(scan_index_q[3:0]), scan_lane};
+
+  // The minimum starts above every origin, since a_0 is at most 4095.
+  assign origin_lower = origin_q < first_slot_q;
+
+  et_clock_gate u_first_slot_gate (
+    .clk         (clk),
+    .enable      (start_accepted | (origin_valid_q & origin_lower)),
+    .test_enable (scan_en),
+    .gated_clk   (first_slot_clk)
+  );
+
+  always_ff @(posedge first_slot_clk) begin
+    if (start_accepted)
+      first_slot_q <= 13'sd4095;
+    else
+      first_slot_q <= origin_q;
+  end
+
+  // SCAN QUEUE
+  always_ff @(posedge clk) begin
+    if (reset | start_accepted | scan_restart) begin
       scan_read_word_q <= '0;
       scan_reserved_q <= '0;
       scan_write_pointer_q <= '0;
@@ -326,8 +398,6 @@ module et_lms
       scan_taken_q <= '0;
       scan_position_q <= '0;
       scan_index_q <= '0;
-      first_found_q <= 1'b0;
-      first_slot_q <= '0;
       hold_valid_q <= 1'b0;
     end else begin
       if (request_scan)
@@ -345,17 +415,13 @@ module et_lms
       if (scan_extract) begin
         scan_index_q <= scan_index_q + 13'd1;
         scan_taken_q[scan_lane] <= 1'b1;
-        if (~first_found_q) begin
-          first_found_q <= 1'b1;
-          first_slot_q <= {scan_position_q[9:0], scan_lane};
-        end
       end
       if (scan_pop) begin
         scan_read_pointer_q <= scan_read_pointer_q + 2'd1;
         scan_taken_q <= '0;
         scan_position_q <= scan_position_q + 11'd1;
       end
-      if (scan_extract & ~scan_discard)
+      if (scan_hand_over)
         hold_valid_q <= 1'b1;
       else if (hold_drop | (launch & update))
         hold_valid_q <= 1'b0;
@@ -383,7 +449,7 @@ module et_lms
 
   et_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (scan_extract & ~scan_discard),
+    .enable      (scan_hand_over),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -394,11 +460,10 @@ module et_lms
   end
 
   assign first_found = first_found_q;
-  assign first_slot = first_slot_q;
+  assign first_slot = first_found_q ? first_slot_q : 13'd0;
 
   // PAIRING BY COUNT
-  // Slot j pairs with sense sample k when n = j + D = n0 + 4k. Before n0 is known, slots whose n lies in
-  // words already scanned have no sense sample.
+  // Slot j pairs with sense sample k when n = j + D = n0 + 4k. No slot launches before n0 is known.
   logic [13:0]        sense_slot_q;                  // n = j + D
   logic signed [14:0] offset;
   logic [12:0]        sample_index;
@@ -406,7 +471,6 @@ module et_lms
   logic               candidate;
   logic               aligned;
   logic               have_sample;
-  logic               scanned_past;
   logic               decided;
   logic               ready;
 
@@ -419,27 +483,27 @@ module et_lms
       sense_slot_q <= sense_slot_q + 14'd1;
   end
 
-  assign offset = signed'(15'(sense_slot_q)) - signed'(15'(first_slot_q));
+  assign offset = signed'(15'(sense_slot_q)) - 15'(first_slot_q);
   assign sample_index = 13'(offset >>> 2);
   assign in_capture = sense_slot_q < 14'(count_q);
   assign candidate = (slot_q >= 13'(TAPS - 1)) & ~slot_clamp & in_capture;
   assign aligned = first_found_q & (offset >= 15'sd0) & (offset[1:0] == 2'd0);
   assign have_sample = hold_valid_q & (hold_index_q == sample_index);
-  assign scanned_past = 14'({scan_position_q, 2'b00}) > sense_slot_q;
 
   always_comb begin
-    if (~candidate)
-      decided = 1'b1;
-    else if (~first_found_q)
-      decided = scan_done | scanned_past;
-    else if (~aligned)
+    if (~candidate | ~aligned)
       decided = 1'b1;
     else
       decided = have_sample | scan_done;
   end
 
   assign update = candidate & aligned & have_sample;
-  assign ready = walking_q & (phase_q == PHASE_IDLE) & envelope_loaded_q & clamp_loaded_q & decided;
+  assign ready = walking_q
+               & ~calibrating_q
+               & (phase_q == PHASE_IDLE)
+               & envelope_loaded_q
+               & clamp_loaded_q
+               & decided;
   assign launch = ready;
 
   always_ff @(posedge clk) begin
@@ -906,6 +970,7 @@ module et_lms
                   & (phase_q == PHASE_IDLE)
                   & ~updating
                   & ~reads_pending
+                  & ~calibrating_q
                   & (first_found_q | scan_done);
 
 endmodule

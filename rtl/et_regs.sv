@@ -33,7 +33,7 @@ module et_regs
   input  logic                          lms_done,
   input  logic [11:0]                   lms_updates,
   input  logic                          lms_first_found,
-  input  logic [11:0]                   lms_first_slot,
+  input  logic [12:0]                   lms_first_slot,
   // shaping table
   output logic                          table_request,
   output logic                          table_write,
@@ -436,7 +436,7 @@ module et_regs
       REG_LMS_MU_SHIFT: register_value[4:0] = lms_mu_shift;
       REG_CAPTURE_COUNT: register_value[12:0] = capture_count;
       REG_LMS_UPDATES: register_value[11:0] = lms_updates;
-      REG_LMS_FIRST_SENSE: register_value[12:0] = {lms_first_found, lms_first_slot};
+      REG_LMS_FIRST_SENSE: register_value[16:0] = {lms_first_found, {3{lms_first_slot[12]}}, lms_first_slot};
       default: register_value = 32'h0;
     endcase
   end

@@ -320,7 +320,7 @@ module memmingen_et
   logic                    lms_done;
   logic [11:0]             lms_updates;
   logic                    lms_first_found;
-  logic [11:0]             lms_first_slot;
+  logic [12:0]             lms_first_slot;
   logic                    shadow_request;
   logic                    shadow_write;
   logic [3:0]              shadow_index;
