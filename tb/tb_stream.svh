@@ -156,6 +156,86 @@
     command_length = 2 * accepted_count;
   endtask
 
+  // SENSE PAIRING
+  localparam int SLOT_PORT_DELAY = 19;     // port cycle of an I/Q sample to the shaping output holding its even slot
+  localparam int PAIRING_SAMPLES = 16;
+
+  int flagged_slot [MAX_CYCLES];           // captured slots whose new flag is set, in order
+  int flagged_count;
+  bit pairing_found;
+  int pairing_first;                       // n0
+
+  function automatic int slot_cycle(input int slot);
+    return accepted_cycle[slot / 2] + SLOT_PORT_DELAY + slot % 2;
+  endfunction
+
+  // A sense sample at the port in cycle s is in the sense register from cycle s + 1 and flags the next slot from then.
+  function automatic void sense_at_cycle(input int cycle, input logic [11:0] value);
+    while (stimulus_length <= cycle) begin
+      stimulus_word[stimulus_length] = 65'h0;
+      stimulus_length++;
+    end
+    stimulus_word[stimulus_length] = {1'b1, 64'h0};
+    stimulus_word[cycle][62] = 1'b1;
+    stimulus_word[cycle][59:48] = value;
+  endfunction
+
+  function automatic void sense_on_slot(input int slot, input logic [11:0] value);
+    sense_at_cycle(slot_cycle(slot) - 1, value);
+  endfunction
+
+  // The capture is started before the stimulus plays, so every sense sample in it counts, and those ahead of
+  // slot 0 all flag slot 0.
+  function automatic void compute_pairing(input int slots);
+    int cycle;
+    bit flagged;
+    flagged_count = 0;
+    cycle = 0;
+    for (int slot = 0; slot < slots; slot++) begin
+      flagged = 1'b0;
+      while (cycle < stimulus_length && cycle + 1 <= slot_cycle(slot)) begin
+        if (stimulus_word[cycle][62])
+          flagged = 1'b1;
+        cycle++;
+      end
+      if (flagged) begin
+        flagged_slot[flagged_count] = slot;
+        flagged_count++;
+      end
+    end
+
+    pairing_found = (flagged_count >= PAIRING_SAMPLES);
+    pairing_first = 0;
+    if (pairing_found) begin
+      pairing_first = flagged_slot[0];
+      for (int k = 1; k < PAIRING_SAMPLES; k++)
+        if (flagged_slot[k] - 4 * k < pairing_first)
+          pairing_first = flagged_slot[k] - 4 * k;
+    end
+  endfunction
+
+  // Updates of one LMS pass over that capture, with no slot clamped
+  function automatic int pairing_updates(input int slots, input int delay);
+    int count;
+    int sense_slot;
+    count = 0;
+    if (!pairing_found)
+      return 0;
+    for (int slot = TAPS - 1; slot < slots; slot++) begin
+      sense_slot = slot + delay;
+      if (sense_slot < slots && sense_slot >= pairing_first && (sense_slot - pairing_first) % 4 == 0 &&
+          (sense_slot - pairing_first) / 4 < flagged_count)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [31:0] pairing_register();
+    if (!pairing_found)
+      return 32'h0;
+    return {15'h0, 1'b1, 16'(pairing_first)};
+  endfunction
+
   // OBSERVED COMMANDS
   bit core_watch;                          // the core reset has acted, so cmd_valid is judged
   bit have_last_command;

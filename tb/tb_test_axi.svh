@@ -64,6 +64,110 @@
       fail($sformatf("%s: read answered in axi cycle %0d before the write in %0d", what, read_done, write_done));
   endtask
 
+  // PAIRING BY COUNT
+  // The bench knows which slots its sense samples flag, so it checks the capture's new flags first and then n0
+  // and the update count from them.
+  task automatic check_sense_flags(input int slots, input string what);
+    logic [31:0] value;
+    bit expected;
+    int next;
+    int wrong;
+
+    compute_pairing(slots);
+    next = 0;
+    wrong = 0;
+    value = '0;
+    for (int slot = 0; slot < slots; slot++) begin
+      if (slot % 2 == 0)
+        read_register(ADDR_CAPTURE_SENSE + 16'(8 * (slot / 4) + 4 * ((slot / 2) % 2)), value);
+      expected = (next < flagged_count && flagged_slot[next] == slot);
+      if (expected)
+        next++;
+      if (value[16 * (slot % 2) + 12] !== expected) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: new flag of slot %0d is %b, expected %b", what, slot, value[16 * (slot % 2) + 12],
+                         expected));
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("%s: %0d of %0d new flags wrong", what, wrong, slots));
+  endtask
+
+  task automatic check_pairing(input int slots, input int delay, input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    compute_pairing(slots);
+    expected = pairing_register();
+    read_register(ADDR_LMS_FIRST_SENSE, value);
+    if (value !== expected)
+      fail($sformatf("%s: LMS_FIRST_SENSE %s (found %b, n0 %0d), expected %s from %0d sense samples (found %b, n0 %0d)",
+                     what, hex32(value), value[16], $signed(value[15:0]), hex32(expected), flagged_count,
+                     pairing_found, pairing_first));
+    read_expect(ADDR_LMS_UPDATES, 32'(pairing_updates(slots, delay)), OKAY,
+                $sformatf("%s: LMS_UPDATES with D = %0d and n0 %0d", what, delay, pairing_first));
+    note($sformatf("%s: %0d sense samples in %0d slots, LMS_FIRST_SENSE %s, %0d updates expected", what,
+                   flagged_count, slots, hex32(value), pairing_updates(slots, delay)));
+  endtask
+
+  // One burst of 40 samples (80 slots) with its sense samples on chosen slots, captured and walked by one pass.
+  // The slew limit is open, so no slot is clamped.
+  localparam int PAIRING_BURST = 40;
+
+  task automatic run_pairing_case(input int delay, input string what);
+    logic [31:0] shadow_before [NCOEF];
+    bit reached;
+    int slots;
+
+    write_register(ADDR_IRQ_STATUS, 32'hF);
+    write_register(ADDR_COMMAND, COMMAND_CAPTURE_START);
+    play_stimulus();
+    check_commands({what, ": burst"}, -1);
+    wait_status(STATUS_CAPTURE_BUSY, 1'b0, 1000, {what, ": capture"}, reached);
+    slots = 2 * accepted_count;
+    read_expect(ADDR_CAPTURE_COUNT, slots, OKAY, {what, ": CAPTURE_COUNT"});
+    check_sense_flags(slots, what);
+    for (int index = 0; index < NCOEF; index++)
+      read_register(coefficient_address(ADDR_COEF_SHADOW, index), shadow_before[index]);
+
+    write_register(ADDR_LMS_DELAY, 32'(delay));
+    write_register(ADDR_COMMAND, COMMAND_LMS_START);
+    wait_status(STATUS_LMS_BUSY, 1'b0, 12 * slots + 64 + 400, {what, ": LMS pass"}, reached);
+    read_expect(ADDR_IRQ_STATUS, IRQ_CAPTURE_DONE | IRQ_LMS_DONE, OKAY, {what, ": IRQ_STATUS after the pass"});
+    check_pairing(slots, delay, what);
+    if (!pairing_found)
+      for (int index = 0; index < NCOEF; index++)
+        read_expect(coefficient_address(ADDR_COEF_SHADOW, index), shadow_before[index], OKAY,
+                    $sformatf("%s: COEF_SHADOW c(%0d,%0d) after a pass with no n0", what, index / TAPS + 1,
+                              index % TAPS));
+    write_register(ADDR_LMS_DELAY, 32'h0);
+  endtask
+
+  task automatic pairing_cases();
+    write_register(ADDR_CTRL, 32'h1);
+
+    // 15 and 16 samples, with one more just after the capture's last slot
+    for (int count = 15; count <= PAIRING_SAMPLES; count++) begin
+      make_burst(PAIRING_BURST, MAX_CYCLES, 0, 1'b0);
+      for (int k = 0; k < count; k++)
+        sense_on_slot(2 + 4 * k + ((k % 3 == 1) ? 1 : 0), 12'(12'h500 + 37 * k));
+      sense_at_cycle(slot_cycle(2 * accepted_count - 1), 12'h7FF);
+      run_pairing_case(1, $sformatf("capture with %0d sense samples", count));
+    end
+
+    // The first sample a slot late against the next ones, and a slot early from the seventeenth on. n0 is the
+    // lowest over the first 16, so it is a_1 - 4 = 12 and neither a_0 nor the later drift moves it.
+    make_burst(PAIRING_BURST, MAX_CYCLES, 0, 1'b0);
+    sense_on_slot(13, 12'h321);
+    for (int k = 1; k < 18; k++)
+      sense_on_slot(12 + 4 * k - ((k >= PAIRING_SAMPLES) ? 1 : 0), 12'(12'h600 + 53 * k));
+    run_pairing_case(4, "capture whose first sense sample is a slot late");
+    if (pairing_register() !== 32'h0001_000C)
+      fail($sformatf("bench: sense placement gives n0 %0d, intended 12", pairing_first));
+    write_register(ADDR_CTRL, 32'h0);
+  endtask
+
   // AXI TEST
   task automatic test_axi();
     logic [31:0] value;
@@ -74,7 +178,6 @@
     access_t result;
     bit reached;
     int slots;
-    int first_slot;
     logic [15:0] address;
     logic [15:0] unmapped [24];
 
@@ -284,12 +387,8 @@
       read_expect(coefficient_address(ADDR_COEF_ACTIVE, index), swap_rounding(shadow[index]), OKAY,
                   $sformatf("COEF_ACTIVE c(%0d,%0d) after the pending swap", index / TAPS + 1, index % TAPS));
     end
-    read_register(ADDR_LMS_UPDATES, value);
-    if (value == 0 || value > slots / 4 + 1)
-      fail($sformatf("LMS_UPDATES %0d for %0d slots with sense every fourth slot", value, slots));
-    read_register(ADDR_LMS_FIRST_SENSE, value);
-    if (value[31:12] !== 20'h1 || value[11:0] > 12'd8)
-      fail($sformatf("LMS_FIRST_SENSE %s, expected a sense sample found within the first slots", hex32(value)));
+    check_sense_flags(slots, "capture of a burst of 400 samples");
+    check_pairing(slots, 0, "LMS pass over a burst of 400 samples");
     read_expect(ADDR_CAPTURE_COUNT, slots, OKAY, "CAPTURE_COUNT after the pass");
 
     // Automatic swap at the end of a pass
@@ -297,6 +396,7 @@
     write_register(ADDR_CTRL, 32'h3);
     write_register(ADDR_COMMAND, COMMAND_LMS_START);
     wait_status(STATUS_LMS_BUSY, 1'b0, 12 * slots + 64 + 400, "second LMS pass", reached);
+    check_pairing(slots, 0, "second LMS pass over the same capture");
     wait_swap_idle("automatic swap");
     read_expect(ADDR_IRQ_STATUS, IRQ_LMS_DONE | IRQ_SWAP_DONE, OKAY, "IRQ_STATUS after a pass with AUTO_SWAP");
     for (int index = 0; index < NCOEF; index++) begin
@@ -315,22 +415,12 @@
     wait_status(STATUS_CAPTURE_BUSY, 1'b0, 1000, "capture of the late sense stream", reached);
     slots = 2 * accepted_count;
     read_expect(ADDR_CAPTURE_COUNT, slots, OKAY, "CAPTURE_COUNT with a late sense stream");
-    first_slot = 0;
-    while (first_slot < slots && accepted_cycle[first_slot / 2] + 19 + first_slot % 2 < 41)
-      first_slot++;
     write_register(ADDR_LMS_GAIN, 32'h0);
     write_register(ADDR_LMS_MU_SHIFT, 32'h0);
     write_register(ADDR_COMMAND, COMMAND_LMS_START);
     wait_status(STATUS_LMS_BUSY, 1'b0, 12 * slots + 64 + 400, "LMS pass with the sense gain 0", reached);
-    read_register(ADDR_LMS_FIRST_SENSE, value);
-    note($sformatf("first sense sample in slot %0d, the sense port's first valid reached slot %0d", value[11:0],
-                   first_slot));
-    if (value[31:12] !== 20'h1 || int'(value[11:0]) < first_slot - 2 || int'(value[11:0]) > first_slot + 2)
-      fail($sformatf("LMS_FIRST_SENSE %s, expected n0 near slot %0d, where the first sense sample arrived",
-                     hex32(value), first_slot));
-    read_register(ADDR_LMS_UPDATES, value);
-    if (int'(value) < (slots - first_slot) / 4 - 4 || int'(value) > (slots - first_slot) / 4 + 1)
-      fail($sformatf("LMS_UPDATES %0d for %0d slots with sense from slot %0d", value, slots, first_slot));
+    check_sense_flags(slots, "capture of a late sense stream");
+    check_pairing(slots, 0, "LMS pass over a late sense stream");
     for (int index = 0; index < NCOEF; index++)
       read_expect(coefficient_address(ADDR_COEF_SHADOW, index), 32'h7FFF_FFFF, OKAY,
                   $sformatf("COEF_SHADOW c(%0d,%0d) after a pass of positive errors", index / TAPS + 1, index % TAPS));
@@ -397,4 +487,6 @@
     if (value !== 32'h0)
       fail($sformatf("STATUS %s at the end, expected 0", hex32(value)));
     read_expect(ADDR_TABLE, table_data[0], OKAY, "TABLE read after the pipeline drained");
+
+    pairing_cases();
   endtask

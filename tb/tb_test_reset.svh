@@ -1,9 +1,21 @@
+  // CORE RESET RELEASE
+  // axi_cycle at the second rising edge of clk with rst_n high, where the core's reset synchronizer releases
+  longint core_release_edge = 0;
+  bit core_released = 1'b0;
+
+  always @(posedge rst_n) begin
+    repeat (2) @(posedge clk);
+    core_release_edge = axi_cycle;
+    core_released = 1'b1;
+  end
+
   // RESET DRIVERS
   // A reset is asserted on a falling edge and held for a whole number of rising edges of its own clock.
   task automatic assert_core_reset();
     rst_n = 1'b0;
     core_watch = 1'b0;
     have_last_command = 1'b0;
+    core_released = 1'b0;
   endtask
 
   task automatic hold_core_reset(input int cycles);
@@ -314,6 +326,7 @@
     note($sformatf("AXI reset sweep: %0d of 24 accesses answered before the reset", okay_count));
 
     read_across_core_reset();
+    access_as_core_reset_falls();
     sense_across_core_reset();
   endtask
 
@@ -388,6 +401,114 @@
     note($sformatf("ID read sweep: %0d of 40 reads answered OKAY, the rest SLVERR", okay_count));
     if (okay_count == 0 || okay_count == 40)
       fail("the ID read sweep did not reach both sides of the core reset");
+  endtask
+
+  // ACCESSES AFTER A CORE RESET
+  // Six accesses back to back, from the first cycle after rst_n rises or from a given axi_clk edge after the core's
+  // reset synchronizer releases. One presented before the bridge can see the core out of reset may be refused at
+  // once, and every later one must be answered OKAY with its data.
+  localparam int RECOVERY_ACCESSES = 6;
+
+  task automatic accesses_after_core_release(input int start_edge, input string what);
+    access_t result [RECOVERY_ACCESSES];
+    longint present [RECOVERY_ACCESSES];
+    bit is_read;
+    bit delay_written;
+    bit slew_written;
+    logic [31:0] expected;
+    longint edge_count;
+
+    if (start_edge >= 0) begin
+      wait (core_released);
+      while (axi_cycle < core_release_edge + start_edge)
+        @(negedge axi_clk);
+    end
+    for (int n = 0; n < RECOVERY_ACCESSES; n++) begin
+      present[n] = axi_cycle;
+      access_now = 1'b1;
+      case (n)
+        1: axi_write(ADDR_LMS_DELAY, 32'h5A, 4'hF, result[n]);
+        2: axi_read(ADDR_LMS_DELAY, result[n]);
+        3: axi_write(ADDR_SLEW_UP, 32'h0777, 4'hF, result[n]);
+        4: axi_read(ADDR_SLEW_UP, result[n]);
+        default: axi_read(ADDR_ID, result[n]);
+      endcase
+    end
+
+    // Judged once the release is known
+    wait (core_released);
+    delay_written = 1'b0;
+    slew_written = 1'b0;
+    for (int n = 0; n < RECOVERY_ACCESSES; n++) begin
+      is_read = !(n == 1 || n == 3);
+      case (n)
+        2: expected = delay_written ? 32'h5A : 32'h0;
+        4: expected = slew_written ? 32'h0777 : 32'hFFFF;
+        default: expected = BLOCK_ID;
+      endcase
+      edge_count = present[n] - core_release_edge;
+      check_either(result[n], is_read, expected, $sformatf("%s: access %0d presented after edge %0d", what, n,
+                                                           edge_count));
+      if (edge_count >= BRIDGE_SEES_CORE_EDGE && result[n].resp !== OKAY)
+        fail($sformatf("%s: access %0d presented after edge %0d answered %s, expected OKAY", what, n, edge_count,
+                       response_name(result[n].resp)));
+      else if (result[n].resp === SLVERR && result[n].latency > 4)
+        fail($sformatf("%s: access %0d refused after %0d axi_clk cycles, expected at once", what, n,
+                       result[n].latency));
+      if (n == 1)
+        delay_written = (result[n].resp === OKAY);
+      if (n == 3)
+        slew_written = (result[n].resp === OKAY);
+    end
+    note($sformatf("%s: first access presented after edge %0d answered %s", what, present[0] - core_release_edge,
+                   response_name(result[0].resp)));
+    write_register(ADDR_LMS_DELAY, 32'h0);
+    write_register(ADDR_SLEW_UP, 32'hFFFF);
+  endtask
+
+  // ACCESS AS THE CORE RESET FALLS
+  // With the bridge idle, the access comes from the fall of rst_n to six axi_clk cycles after it, one clk cycle at
+  // a time. The bridge may raise its request before it sees the core reset, and the core, in reset by then, never
+  // answers it. It must end with SLVERR as soon as the bridge sees the reset, and a write must not be performed.
+  task automatic access_as_core_reset_falls();
+    access_t result;
+    logic [15:0] address;
+    logic [31:0] value;
+    bit is_read;
+
+    for (int offset = 0; offset <= 12; offset++) begin
+      is_read = ((offset / 2) % 2 == 1);
+      address = ADDR_TABLE + 16'(4 * (100 + offset));
+      write_register(address, 32'h0F0F_0000 + offset);
+      repeat (10) @(negedge axi_clk);
+      @(negedge clk);
+      assert_core_reset();
+      fork
+        hold_core_reset(16);
+        begin
+          repeat (offset) @(negedge clk);
+          access_now = 1'b1;
+          if (is_read)
+            axi_read(address, result);
+          else
+            axi_write(address, 32'h7777_0000 + offset, 4'hF, result);
+        end
+      join
+      if (!result.answered || result.resp !== SLVERR)
+        fail($sformatf("%s presented %0d clk cycles after rst_n fell: %s, expected SLVERR", access_name(is_read),
+                       offset, result.answered ? response_name(result.resp) : "no response"));
+      else if (result.latency > 8)
+        fail($sformatf("%s presented %0d clk cycles after rst_n fell: SLVERR only after %0d axi_clk cycles",
+                       access_name(is_read), offset, result.latency));
+      else if (is_read && result.data !== 32'h0)
+        fail($sformatf("read presented %0d clk cycles after rst_n fell: SLVERR with data %s", offset,
+                       hex32(result.data)));
+      accesses_after_core_release(-1, $sformatf("after a core reset met an access at offset %0d", offset));
+      read_register(address, value);
+      if (value !== 32'h0F0F_0000 + offset)
+        fail($sformatf("TABLE word %s after a write presented %0d clk cycles after rst_n fell, expected %s",
+                       hex32(value), offset, hex32(32'h0F0F_0000 + offset)));
+    end
   endtask
 
   // SENSE REGISTER ACROSS A CORE RESET
@@ -501,6 +622,71 @@
       fail($sformatf("%s: SLVERR with data %s", what, hex32(result.data)));
   endtask
 
+  // CORE RESET UNDER A HELD REQUEST
+  // The core clock stops before the access, so its request goes out and is never acknowledged. rst_n falls while
+  // the clock is stopped, and the clock restarts under it for the minimum length, which covers the core reset's
+  // crossing to the bridge. The access must therefore end with SLVERR before rst_n rises, long before the watchdog,
+  // and the core must not perform the dropped write after the reset.
+  task automatic core_reset_under_held_request(input bit is_read, input int wait_cycles, input int start_edge);
+    access_t result;
+    logic [15:0] address;
+    logic [31:0] value;
+    longint restart_cycle;
+    longint answer_cycle;
+    bit answered_in_reset;
+    string what;
+
+    what = $sformatf("%s held %0d axi_clk cycles before the core reset", access_name(is_read), wait_cycles);
+    address = ADDR_TABLE + 16'(4 * wait_cycles);
+    write_register(address, 32'h1357_9BDF);
+    stop_core_clock();
+    answered_in_reset = 1'b0;
+    fork
+      begin
+        if (is_read)
+          axi_read(address, result);
+        else
+          axi_write(address, 32'h2468_ACE0, 4'hF, result);
+      end
+      begin
+        wait (s_axi_awvalid === 1'b1 || s_axi_arvalid === 1'b1);
+        wait (s_axi_awvalid === 1'b0 && s_axi_arvalid === 1'b0);
+        repeat (wait_cycles) @(negedge axi_clk);
+        restart_cycle = axi_cycle;
+        assert_core_reset();
+        core_clock_on = 1'b1;
+        fork
+          hold_core_reset(16);
+          begin
+            while (s_axi_bvalid !== 1'b1 && s_axi_rvalid !== 1'b1 && rst_n === 1'b0)
+              @(negedge axi_clk);
+            answer_cycle = axi_cycle;
+            answered_in_reset = (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1);
+          end
+        join
+      end
+    join
+
+    if (!result.answered || result.resp !== SLVERR)
+      fail($sformatf("%s: %s, expected SLVERR once the bridge sees the core reset", what,
+                     result.answered ? response_name(result.resp) : "no response"));
+    else if (is_read && result.data !== 32'h0)
+      fail($sformatf("%s: SLVERR with data %s", what, hex32(result.data)));
+    if (result.answered && result.latency >= 256)
+      fail($sformatf("%s: answered after %0d axi_clk cycles, when the watchdog could have expired", what,
+                     result.latency));
+    if (!answered_in_reset)
+      fail($sformatf("%s: no response before rst_n rose", what));
+    else
+      note($sformatf("%s: SLVERR after %0d axi_clk cycles, %0d after the core clock restarted", what, result.latency,
+                     answer_cycle - restart_cycle));
+
+    accesses_after_core_release(start_edge, what);
+    read_register(address, value);
+    if (value !== 32'h1357_9BDF)
+      fail($sformatf("%s: TABLE word %s after the reset, expected %s", what, hex32(value), hex32(32'h1357_9BDF)));
+  endtask
+
   task automatic test_watchdog();
     access_t result;
     int okay_count;
@@ -588,9 +774,15 @@
     assert_core_reset();
     core_clock_on = 1'b1;
     hold_core_reset(16);
-    access_now = 1'b1;
-    wait_bridge_ready("after the core reset ended the timeout");
+    accesses_after_core_release(-1, "after the core reset ended the timeout");
     check_reset_values("after the core reset ended the timeout");
     write_register(ADDR_SLEW_UP, 32'h2222);
     read_expect(ADDR_SLEW_UP, 32'h2222, OKAY, "SLEW_UP written after the core reset");
+    write_register(ADDR_SLEW_UP, 32'hFFFF);
+
+    // A core reset while a request waits for its acknowledge
+    core_reset_under_held_request(1'b0, 2, -1);
+    core_reset_under_held_request(1'b1, 60, BRIDGE_SEES_CORE_EDGE);
+    core_reset_under_held_request(1'b0, 200, BRIDGE_SEES_CORE_EDGE);
+    core_reset_under_held_request(1'b1, 240, -1);
   endtask
