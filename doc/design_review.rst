@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each
 fault below was shown with a failing case. The plan was then fixed, and the
-specification carries every fix. The last column names the test or run that
+specification carries every fix. A second reading of the plan, made after the
+RTL was written, gave findings 11 and 12, and each was then run against the
+design as it stood. The last column names the test or run that
 covers the finding. Bench runs are the ``+test=NAME`` runs of
 ``tb/tb_memmingen_et.sv``, model tests are in ``model/test_et_model.py``.
 
@@ -113,3 +115,34 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
      - placement run ``runs/002-first-placement.rst``: forward-path density
        (``make region-density``, 46.8% after global placement) and
        congestion of the first placement
+   * - 11
+     - Pairing by count took n0 from the first sense sample of the capture.
+       The arrival slot of sample k lies at n0 + 4k or one slot later, with
+       the phase of the beat between the slot stream's skipped cycles and
+       the sense interval's 5-cycle steps. A capture starting one sample
+       later could pair every sample one slot off under the same D (model:
+       delays 3 and 4 over 240 start points), and samples that arrived
+       before the burst were flagged in slot 0, which put the training case
+       two slots off.
+     - high
+     - n0 is the lowest (arrival slot - 4k) over the first 16 samples, which
+       span more than one beat. A capture with fewer samples trains nothing.
+       The LMS reads the sense words once to find n0 before its walk.
+     - model tests ``test_pairing_does_not_depend_on_capture_start`` and
+       ``test_short_capture_does_not_train``; bench ``training_phase`` (the
+       sense stream met at the other phase, the same D as ``training``),
+       bench ``axi``: captures with 15 and 16 samples and a late first sample
+   * - 12
+     - A core reset during an outstanding access: the plan only kept the
+       bridge from raising new requests while the core is in reset, so a
+       request already up would stay up after a short reset, and every later
+       access would end in SLVERR.
+     - high
+     - Already in the specification before the RTL: the bridge drops the
+       request and answers SLVERR as soon as it sees the core reset, in any
+       state, and waits for the acknowledge low before its next request. The
+       design passed the new tests unchanged.
+     - bench ``watchdog``: request held by a stopped core clock, then a core
+       reset of minimum length, SLVERR before the watchdog and OKAY from the
+       third edge after release; bench ``resets``: an access in each of the
+       13 cycles after ``rst_n`` falls
