@@ -27,9 +27,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # FLOORPLAN
-# The die is an L: a box of 2H by H without its south-east quarter. H is worked out from the netlist.
+# The die is an L: a box of 2H by H without its south-east quarter. H is the smallest on the grid
+# that holds the netlist at the utilization, and was fixed at RTL freeze.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export OUTLINE_UTILIZATION = 54
+export OUTLINE_HEIGHT      = 109.62
 export OUTLINE_MARGIN      = 1.08
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 

@@ -31,6 +31,15 @@ set total_area [expr {$cell_area + $scan_growth + $macro_area}]
 set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
 set grid 0.54
 set height [format %.3f [expr {$grid * ceil(sqrt($total_area / (1.5 * $utilization)) / $grid)}]]
+
+# The outline was fixed at RTL freeze. A netlist that no longer fits it at the utilization must not
+# move it silently.
+if {[info exists ::env(OUTLINE_HEIGHT)] && $::env(OUTLINE_HEIGHT) ne ""} {
+    if {$::env(OUTLINE_HEIGHT) != $height} {
+        utl::warn FLW 966 "The netlist gives H = $height um at $::env(OUTLINE_UTILIZATION)%, the frozen outline has $::env(OUTLINE_HEIGHT) um."
+    }
+    set height [format %.3f $::env(OUTLINE_HEIGHT)]
+}
 set half [format %.3f [expr {$height / 2}]]
 set width [format %.3f [expr {2 * $height}]]
 set margin $::env(OUTLINE_MARGIN)
