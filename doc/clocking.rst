@@ -70,6 +70,40 @@ root with eight long branches, and made every register 28 ps later while one
 SRAM came 161 ps early. The smaller lead costs 93 more hold buffers at the tree
 stage, which was the better price (run 003).
 
+Tree report
+-----------
+
+The sign-off figures count one level of registers only. The flow's stage
+report (``flow/report_route.tcl``) therefore gives, for each clock, the
+insertion delay at SS over every sink, SRAM clock pins included, the spread
+over the registers alone, each SRAM's lead on the mean register, and where
+the tree first branches. The L's centroid lies at (5H/6, 7H/12), which is
+(91.4, 63.9) um.
+
+.. list-table:: Routed design of run 006, SS, flow's extraction
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion delay (ps)
+     - skew, all sinks / registers (ps)
+     - first branch, distance from the centroid
+   * - ``clk``
+     - 3,823
+     - 208.2 to 254.9
+     - 46.6 / 32.1
+     - (107.5, 42.4) um, 26.9 um
+   * - ``axi_clk``
+     - 108
+     - 123.7 to 127.3
+     - 3.7 / 3.7
+     - (2.9, 93.4) um, beside the bridge
+
+The ``clk`` root buffer stands at the pin on the north edge and drives one
+trunk down to the first branch near the inner corner of the L, so the
+branches start close to the centroid. The ``axi_clk`` tree clocks only the
+bridge in the north-west corner and starts there.
+
 Port budgets
 ------------
 
@@ -81,7 +115,8 @@ runs only after that. The saved constraints of every later stage keep those
 reference registers.
 
 The registers at the data ports must lie within 30 ps of the mean arrival of
-their clock at every corner. The routed design keeps them within 7 ps.
+their clock at every corner. The routed design of run 006 keeps them within
+9.9 ps.
 
 Hold
 ----

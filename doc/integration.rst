@@ -70,15 +70,23 @@ Clocks and resets
 Power
 -----
 
-The static IR-drop limit of 3% per rail holds for the block fed at its own M9
-pins. At the chip level the drop of the chip's grid down to those pins adds to
-the block's own, so the chip's share and the block's share must together stay
-within the budget of the transmit chain.
+On the workload run the block draws 50.3 mW (run 006, an estimate, since the
+SRAMs have typical views only and are counted at 2 mW for each capture SRAM
+and 3 mW for the shaping table). At 0.7 V that is about 72 mA on each rail.
+
+The supply pins are the M9 straps, ten for each rail at a pitch of 21.6 um,
+running north and south over the whole height of the L where they lie. The
+static drop of 1.07% (7.5 mV) holds when the chip feeds every strap along its
+length, as the sign-off analysis assumes. The chip must therefore cross each
+M9 strap with its own grid, and not feed the block from a few points. At the
+chip level the drop of the chip's grid down to those straps adds to the
+block's own, so the chip's share and the block's share must together stay
+within the 3% budget of the transmit chain.
 
 Vt mix and loop slack
 ---------------------
 
-Figures from ``make targets`` on the routed layout of run 005. Cells are
+Figures from ``make targets`` on the routed layout of run 006. Cells are
 counted by the threshold suffix of their names. Taps, fill and the SRAMs are
 left out.
 
@@ -90,17 +98,17 @@ left out.
      - share of cells
      - share of cell area
    * - LVT
-     - 12,119
-     - 44.6%
-     - 63.6%
+     - 15,595
+     - 58.5%
+     - 76.6%
    * - RVT
-     - 12,912
-     - 47.5%
-     - 31.6%
+     - 8,644
+     - 32.4%
+     - 17.2%
    * - SLVT
-     - 2,124
-     - 7.8%
-     - 4.9%
+     - 2,403
+     - 9.0%
+     - 6.2%
 
 SLVT stays far under its 35% budget. Synthesis maps to LVT and SLVT only, and
 the RVT cells are buffers and small gates that timing and hold repair chose
@@ -113,12 +121,12 @@ where they had slack, which lowers leakage. Flops and clock buffers are LVT.
      - setup at SS
      - hold at FF
    * - slew limiter ``u_slew.command_q``
-     - +101.9 ps
-     - +15.3 ps
+     - +141.8 ps
+     - +29.6 ps
    * - training accumulator ``u_lms.accumulator_q``
-     - +274.4 ps
-     - +20.5 ps
+     - +201.9 ps
+     - +17.7 ps
 
-Neither loop sets the clock. The worst setup path of the block (+34.3 ps at
-sign-off) lies elsewhere, so the slew limiter, the nearer of the two loops,
-still has about 100 ps in hand at 1.0 GHz.
+Neither loop sets the clock. The worst setup path of the block (+21.8 ps at
+sign-off) runs inside the half-band interpolator, and the slew limiter, the
+nearer of the two loops, still has about 140 ps in hand at 1.0 GHz.

@@ -115,3 +115,11 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,071.4
+   * - `006 <006-pairing-and-freeze.rst>`__
+     - whole sign-off run after the pairing change, RTL freeze, SIGNOFF PASS
+     - 21.8
+     - 0.0
+     - 12.8
+     - 0
+     - 0
+     - 4,018.8
