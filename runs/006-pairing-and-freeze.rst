@@ -96,6 +96,14 @@ appear among the 50 worst endpoints of synthesis. The own checks passed on
 the same layout: four-state, scan shift (3,922 flops in 16 chains, 383
 cycles) and targets (8 of 8).
 
+The scan shift check was run once more on a broken copy of the routed
+netlist, with the scan inputs of ``cmd_data[0]`` and ``cmd_data[10]``
+swapped, which joins chains 4 and 5 at the wrong flops. It failed::
+
+    chain 4: 261 flops in the netlist, 254 in the report
+    chain 4: pattern arrives as nothing, expected after 261 cycles inverted
+    scan shift: FAIL, 3922 flops in 16 chains, 383 cycles at scan_en = 1
+
 Not judged, as before: antennas (no rules in the kit), DRC outside 49 of 242
 windows, the SRAMs' insides, glitch power. The equivalence of the netlist
 with the RTL rests on 20,000 random cycles for 124 of its 12,468 compare
