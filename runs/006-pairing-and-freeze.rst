@@ -110,6 +110,20 @@ with the RTL rests on 20,000 random cycles for 124 of its 12,468 compare
 points in the interpolator (``u_interp.operand_q``), so it is not a full
 proof there.
 
+``make signoff`` then ran in a fresh clone of commit ``5a91ac3`` with an
+empty build folder. It rebuilt the layout and gave SIGNOFF PASS with every
+recorded figure equal, and the own checks passed again::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS memmingen_et: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FOUR-STATE PASS
+    scan shift: PASS, 3922 flops in 16 chains, 383 cycles at scan_en = 1
+    targets: PASS, 8 of 8 met
+    make signoff: the sign-off command and every own check passed
+
+``lock`` was not applicable in that clone, which has no locked limits beside
+it.
+
 RTL freeze
 ----------
 
