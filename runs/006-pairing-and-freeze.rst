@@ -104,8 +104,14 @@ swapped, which joins chains 4 and 5 at the wrong flops. It failed::
     chain 4: pattern arrives as nothing, expected after 261 cycles inverted
     scan shift: FAIL, 3922 flops in 16 chains, 383 cycles at scan_en = 1
 
-Not judged, as before: antennas (no rules in the kit), DRC outside 49 of 242
-windows, the SRAMs' insides, glitch power. The equivalence of the netlist
+The DRC check draws 49 of the die's 242 windows. Two more draws on the same
+layout (``--only drc --seed 2`` and ``--seed 3``) passed as well::
+
+    PASS  drc          3 of 3 items passed, 683 s
+    PASS  drc          3 of 3 items passed, 667 s
+
+The draws may overlap, so they cover at most 147 windows. Not judged, as
+before: antennas (no rules in the kit), DRC outside the drawn windows, the SRAMs' insides, glitch power. The equivalence of the netlist
 with the RTL rests on 20,000 random cycles for 124 of its 12,468 compare
 points in the interpolator (``u_interp.operand_q``), so it is not a full
 proof there.
