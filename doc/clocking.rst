@@ -133,7 +133,7 @@ step instead (run 003).
 Results
 -------
 
-Sign-off figures of the routed design, with extracted parasitics (run 003).
+Sign-off figures of the routed design, with extracted parasitics (run 006).
 Paths through an SRAM rest on its typical view with a derate and are
 estimates.
 
@@ -142,15 +142,15 @@ estimates.
 
    * - figure
      - value
-   * - mean latency of ``clk``, SS / FF
-     - 217 ps / 128 ps
+   * - mean latency of ``clk`` at the port registers, SS / FF
+     - 216 ps / 128 ps
    * - skew of ``clk`` registers
-     - 21 ps
+     - 30 ps
    * - largest distance of a port register from the mean
-     - 7 ps
-   * - largest clock slew at a register
-     - 27 ps
+     - 9.9 ps
+   * - largest clock slew at a register (TT)
+     - 32 ps
    * - setup slack, functional mode, SS
-     - 24.9 ps
+     - 21.8 ps
    * - hold slack, both modes, FF
-     - 13.6 ps
+     - 12.8 ps

@@ -442,7 +442,7 @@ Scan
 With ``scan_en`` high every flop shifts from ``scan_in[i]`` to
 ``scan_out[i]`` on the clock of its chain, at up to 100 MHz. In the RTL the
 chains are not yet stitched and ``scan_out`` is 0. In the routed layout of
-run 003 chains 0 to 14 hold 253 or 254 ``clk`` flops and chain 15 the 108
+run 006 chains 0 to 14 hold 254 or 255 ``clk`` flops and chain 15 the 108
 ``axi_clk`` flops. The flops have an inverting output only, so a chain passes
 its pattern true or inverted, as the inverters of the stitched netlist
 decide. The stitching step lists each chain's clock, length and end flops in
