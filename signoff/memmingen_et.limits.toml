@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000
+cells = 46000                      # ceiling: twice the specified size of about 23,000
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -82,3 +82,7 @@ min = 983.0
 [[goal]]
 figure = "bench_latency_cycles"    # I/Q input register to command output register
 max = 32
+
+[[goal]]
+figure = "die_area_um2"            # L outline at RTL freeze, H = 109.62 um: 219.24 x 109.62 um box
+max = 24033.1
