@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl
 
-.PHONY: synth equiv-synth equiv-placed FORCE
+.PHONY: synth equiv-synth equiv-placed equiv-final FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -68,11 +68,15 @@ $(EQUIV_REFERENCE): $(SYNTH_DIR)/inputs.sha256
 	    --findings $@.findings -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 	    || { tail -20 $(@D)/reference.log; exit 1; }
 
+# Only exit 0 with the verdict EQUIVALENT passes: an undecided point ends as exit 2 (INCONCLUSIVE).
+EQUIV_RUN = { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep Verdict run.log; \
+    [ $$status -eq 0 ] && grep -q "Verdict: EQUIVALENT (exit 0)" run.log; }
+
 equiv-synth: $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
 	mkdir -p $(SYNTH_DIR)/equiv
 	folder=$$(realpath $(SYNTH_DIR)/equiv)/synth; \
 	$(EQUIV_JOB) --folder $$folder --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages && \
-	cd $$folder && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep Verdict run.log; exit $$status; }
+	cd $$folder && $(EQUIV_RUN)
 
 # A placed netlist has scan flops, buffers and taps; the flow names it in PLACED_NETLIST.
 PLACED_NETLIST ?= build/flow/results/placed.v
@@ -81,4 +85,14 @@ equiv-placed: $(EQUIV_REFERENCE)
 	folder=$$(realpath $(SYNTH_DIR)/equiv)/placed; \
 	$(EQUIV_JOB) --folder $$folder --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
 	    --ignore-cell 'TAPCELL*' --ignore-cell 'FILLER*' --ignore-cell 'DECAP*' && \
-	cd $$folder && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep Verdict run.log; exit $$status; }
+	cd $$folder && $(EQUIV_RUN)
+
+# The netlist of the routed layout after the ECO stage, from which the GDS and the hand-off views are
+# written.
+FINAL_NETLIST ?= build/flow/results/6_final.v
+equiv-final: $(EQUIV_REFERENCE)
+	mkdir -p $(SYNTH_DIR)/equiv
+	folder=$$(realpath $(SYNTH_DIR)/equiv)/final; \
+	$(EQUIV_JOB) --folder $$folder --netlist $(FINAL_NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --ignore-cell 'TAPCELL*' --ignore-cell 'FILLER*' --ignore-cell 'DECAP*' && \
+	cd $$folder && $(EQUIV_RUN)
