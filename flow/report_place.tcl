@@ -13,14 +13,15 @@ puts $report [format "hold_wns_fast_ps %.1f" [worst_slack -min -corner fast]]
 puts $report [format "hold_tns_fast_ps %.1f" [total_negative_slack -min -corner fast]]
 
 # ONE-CYCLE LOOPS
-# Each loop is its register feeding itself: the paths from the register back to the register.
+# Each loop is its register feeding itself: the paths from the register back to its D pins, since
+# the scan hops between its bits end at SI.
 foreach loop $::env(LOOP_REGISTERS) {
     set registers [get_cells "${loop}*"]
     if {[llength $registers] == 0} {
         utl::error FLW 941 "No register matches the loop $loop."
     }
     foreach {corner delay label} {slow max setup fast min hold} {
-        set paths [find_timing_paths -from $registers -to $registers -path_delay $delay -corner $corner]
+        set paths [find_timing_paths -from $registers -to [get_pins "${loop}*/D"] -path_delay $delay -corner $corner]
         if {[llength $paths] == 0} {
             utl::error FLW 942 "The loop $loop has no $label path at the $corner corner."
         }

@@ -34,13 +34,14 @@ puts $report [format "hold_tns_fast_ps %.1f" [total_negative_slack -min -corner 
 puts $report [format "hold_wns_slow_ps %.1f" [worst_slack -min -corner slow]]
 
 # ONE-CYCLE LOOPS
+# Paths end at the D pins, since the scan hops between a loop's bits end at SI.
 foreach loop $::env(LOOP_REGISTERS) {
     set registers [get_cells "${loop}*"]
     if {[llength $registers] == 0} {
         utl::error FLW 962 "No register matches the loop $loop."
     }
     foreach {corner delay label} {slow max setup fast min hold} {
-        set paths [find_timing_paths -from $registers -to $registers -path_delay $delay -corner $corner]
+        set paths [find_timing_paths -from $registers -to [get_pins "${loop}*/D"] -path_delay $delay -corner $corner]
         if {[llength $paths] == 0} {
             utl::error FLW 963 "The loop $loop has no $label path at the $corner corner."
         }

@@ -1,5 +1,5 @@
 # Each check fails on a missing or unread input.
-.PHONY: four-state scan-shift targets bench signoff
+.PHONY: four-state scan-shift targets bench signoff paths
 
 CHECKS := build/checks
 SIGNOFF_CONFIG ?= signoff/memmingen_et.toml
@@ -41,6 +41,28 @@ targets:
 	    --lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef
 
+# SIGN-OFF PATHS
+# The worst setup path at SS and hold path at FF of each clock and of both one-cycle loops, in each mode,
+# timed with the sign-off run's own layout database and parasitics. The report fails unless its worst
+# slack equals the run's figures.
+PATHS_SIGNOFF ?= build/signoff/memmingen_et
+PATHS_RUNS = func:SS func:FF shift:SS shift:FF
+
+paths:
+	rm -rf $(CHECKS)/paths
+	mkdir -p $(CHECKS)/paths
+	pids=""; for run in $(PATHS_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    $(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/signoff_paths.tcl PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	        PATHS_SDC=$(CURDIR)/constraints/$$mode.sdc PATHS_ODB=$(abspath $(PATHS_SIGNOFF))/layout/final.odb \
+	        SIGNOFF_OUT=$(abspath $(PATHS_SIGNOFF)) REPORT_FILE=$(CURDIR)/$(CHECKS)/paths/$${mode}_$$corner.txt \
+	        > $(CHECKS)/paths/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h "ERROR\|Error\|Signal" $(CHECKS)/paths/*.log; exit 1; fi
+	$(PYTHON) signoff/paths.py --signoff $(PATHS_SIGNOFF) --reports $(CHECKS)/paths | tee $(CHECKS)/paths.txt
+	grep -q "^sign-off paths: PASS" $(CHECKS)/paths.txt
+
 # TESTBENCH
 # Every run of design.json, four at a time, for developers. The sign-off command runs its own.
 BENCH_JOBS ?= 4
@@ -49,7 +71,8 @@ bench: $(CHECKS)/bench.f
 	$(PYTHON) signoff/bench.py --command '$(BENCH_COMMAND)' --logs $(CHECKS)/bench --jobs $(BENCH_JOBS)
 
 # SIGN-OFF
-# Builds the design to GDS, then runs the sign-off command and every check above on the final
+# Builds the design to GDS, then runs the sign-off command, the paths report from its run, the
+# equivalence jobs on the synthesized and the final netlist, and every check above on the final
 # database and netlist. All of them run, so one call shows every miss. The sign-off command has a
 # line of its own, so that make -n only prints it.
 signoff:
@@ -57,6 +80,9 @@ signoff:
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) || echo "sign-off command" >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory paths || echo paths >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory equiv-synth || echo equiv-synth >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory equiv-final || echo equiv-final >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory four-state || echo four-state >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || echo scan-shift >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory targets TARGETS_STAGE=final || echo targets >> $(CHECKS)/signoff.failed

@@ -1,0 +1,71 @@
+"""Worst path of each clock and of each one-cycle loop, from the sign-off run's parasitics."""
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+RUNS = [("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold")]
+CLOCKS = ["clk", "axi_clk"]
+LOOPS = ["u_slew.command_q", "u_lms.accumulator_q"]
+
+WORST = re.compile(r"(\w+) (\w+) (setup|hold) worst_ps (-?[\d.]+)$")
+PATH = re.compile(r"(\w+) (\w+) (setup|hold) (clock|loop) (\S+) slack_ps (-?[\d.]+) from (\S+) to (\S+)$")
+
+# The report's worst slack must equal the sign-off run's figure to this many ps, or the paths are
+# not from the same timing.
+TOLERANCE_PS = 0.01
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--signoff", required=True, help="the sign-off run's folder, with report.json")
+    parser.add_argument("--reports", required=True, help="the folder of MODE_CORNER.txt reports")
+    args = parser.parse_args()
+
+    figures = json.loads((Path(args.signoff) / "report.json").read_text())["figures"]
+    errors = []
+    rows = []
+    for mode, corner, check in RUNS:
+        report = Path(args.reports) / f"{mode}_{corner}.txt"
+        if not report.exists():
+            errors.append(f"{report}: missing")
+            continue
+        worst = None
+        seen = {}
+        for line in report.read_text().splitlines():
+            if match := WORST.match(line):
+                worst = float(match[4])
+            elif match := PATH.match(line):
+                seen[(match[4], match[5])] = (float(match[6]), match[7], match[8])
+            else:
+                errors.append(f"{report}: unread line: {line}")
+            if match and (match[1], match[2], match[3]) != (mode, corner, check):
+                errors.append(f"{report}: line for another run: {line}")
+
+        figure = figures.get(f"{check}_slack_{mode}_{corner}_ns")
+        if worst is None or figure is None:
+            errors.append(f"{mode} {corner}: no worst {check} slack in the report or in the sign-off figures")
+        elif abs(worst - figure * 1000) > TOLERANCE_PS:
+            errors.append(f"{mode} {corner}: worst {check} slack {worst:.2f} ps, the sign-off run has {figure * 1000:.2f} ps")
+
+        for kind, names in (("clock", CLOCKS), ("loop", LOOPS)):
+            for name in names:
+                if (kind, name) not in seen:
+                    errors.append(f"{mode} {corner}: no {check} path for the {kind} {name}")
+                    continue
+                slack, start, end = seen[(kind, name)]
+                rows.append(f"{mode:5} {corner} {check:5} {kind:5} {name:20} {slack:9.1f} ps  {start} -> {end}")
+        if worst is not None and figure is not None:
+            rows.append(f"{mode:5} {corner} {check:5} worst {'':20} {worst:9.1f} ps  (sign-off run: {figure * 1000:.1f} ps)")
+
+    print("\n".join(rows))
+    if errors:
+        print("\n".join(errors))
+        print("sign-off paths: FAIL")
+        sys.exit(1)
+    print("sign-off paths: PASS, worst slack of every run equal to the sign-off run's")
+
+
+if __name__ == "__main__":
+    main()
