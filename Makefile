@@ -258,9 +258,14 @@ ci:
 	test $$failed -eq 0
 
 # README PICTURE
-# The committed picture is made from the final layout's picture by this rule.
-doc/memmingen_et.png: $(REPORTS)/final.png
-	convert $< -resize 640x -colors 96 $@
+# The committed picture is drawn from the routed layout, with the cells coloured by unit.
+PICTURE_DIR := $(CURDIR)/build/picture
+
+doc/memmingen_et.png: $(RESULTS)/final.def flow/unit_picture.tcl flow/unit_picture.py
+	mkdir -p $(PICTURE_DIR)
+	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/unit_picture.tcl PICTURE_DEF=$< PICTURE_DUMP=$(PICTURE_DIR)/layout.txt \
+	    > $(PICTURE_DIR)/layout.log 2>&1 || { tail -20 $(PICTURE_DIR)/layout.log; exit 1; }
+	$(PYTHON) flow/unit_picture.py $(PICTURE_DIR)/layout.txt $@
 
 # REGION DENSITY
 # Density of the forward path and of the band at the inner corner, of the placed or the final layout.
