@@ -123,3 +123,11 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,018.8
+   * - `007 <007-final-limits.rst>`__
+     - whole sign-off run against the final limits, with the equivalence jobs and the paths report, SIGNOFF PASS
+     - 21.8
+     - 0.0
+     - 12.8
+     - 0
+     - 0
+     - 4,018.8
