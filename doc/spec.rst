@@ -482,7 +482,7 @@ Test
 Every flop is a scan flop, and the chains never mix clocks. There are 16
 chains (``scan_in[15:0]``, ``scan_out[15:0]``) stitched by location after
 global placement. Chain 15 holds only the ``axi_clk`` flops (108), and chains
-0 to 14 share the ``clk`` flops in equal parts (253 or 254 each). ``scan_en``
+0 to 14 share the ``clk`` flops in equal parts (254 or 255 each). ``scan_en``
 drives the clock gates' test enables. Shift
 runs at 100 MHz on both clocks. In the RTL the scan outputs are tied low until
 the chains are stitched.
