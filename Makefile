@@ -182,11 +182,17 @@ $(REPORTS)/final.png: $(RESULTS)/final.def flow/final_picture.tcl
 # Each Liberty view is written in a session that loads its corner alone, from the constraints
 # without the port driving cell, which the integrating design supplies.
 HANDOFF := $(WORK)/handoff
-HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/overlap_layer.lef $(HANDOFF)/$(TOP).v \
     $(foreach corner,slow fast,$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
-    $(foreach mode,func shift,$(HANDOFF)/$(TOP)_$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 handoff: $(HANDOFF_VIEWS)
+
+# The abstract draws the L on the overlap layer, which the kit's technology LEF lacks.
+$(HANDOFF)/overlap_layer.lef: flow/overlap_layer.lef
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(TOP).gds: $(RESULTS)/final.gds
 	mkdir -p $(@D)
@@ -219,6 +225,37 @@ $(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb constraints/%.sdc flow/handoff_s
 	mkdir -p $(@D)
 	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl VIEW_SDC=$(CURDIR)/constraints/$*.sdc \
 	    VIEW_FILE=$@ > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+
+# HAND-OFF CHECK
+# Loads the views as the design above would, each check in a fresh session: the abstract and timing
+# views with the kit, then each mode at slow (setup) and fast (hold) from the netlist, parasitics and
+# constraints. Every check runs before the target fails. HANDOFF_CHECKED, from the environment,
+# points it at another copy of the views.
+HANDOFF_CHECKED ?= $(HANDOFF)
+HANDOFF_CHECK_LOGS := $(WORK)/handoff_check
+HANDOFF_CHECK = $(FLOW_SCRIPT) NUM_CORES=4 SCRIPT=$(CURDIR)/flow/handoff_check.tcl \
+    HANDOFF_CHECKED=$(abspath $(HANDOFF_CHECKED)) CHECK_MODES='$(HANDOFF_MODES)'
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+	mkdir -p $(HANDOFF_CHECK_LOGS)
+	@status=0; \
+	$(HANDOFF_CHECK) CHECK_STEP=views > $(HANDOFF_CHECK_LOGS)/views.log 2>&1 || status=1; \
+	grep "^handoff-check:" $(HANDOFF_CHECK_LOGS)/views.log || { status=1; tail -5 $(HANDOFF_CHECK_LOGS)/views.log; }; \
+	for mode in $(HANDOFF_MODES); do \
+	    reference=$(HANDOFF_CHECK_LOGS)/$${mode}_reference; \
+	    rm -f $$reference.txt; \
+	    $(HANDOFF_CHECK) CHECK_STEP=reference CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	        CHECK_REFERENCE=$$reference.txt > $$reference.log 2>&1 || { status=1; tail -5 $$reference.log; }; \
+	    for corner in slow fast; do \
+	        log=$(HANDOFF_CHECK_LOGS)/$${mode}_$$corner.log; \
+	        $(HANDOFF_CHECK) CHECK_STEP=timing CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            CHECK_REFERENCE=$$reference.txt > $$log 2>&1 || status=1; \
+	        grep "^handoff-check:" $$log || { status=1; tail -5 $$log; }; \
+	    done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff-check: passed"; else echo "handoff-check: failed"; fi; \
+	exit $$status
 
 # Through global placement, then the checks that must hold at every landing. Both checks run
 # before the target fails, so one run shows every miss.

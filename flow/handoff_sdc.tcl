@@ -11,3 +11,16 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 write_sdc -no_timestamp $::env(VIEW_FILE)
+
+# The driving cell is written with the slow library's name, which a fast-corner session lacks, so
+# the library is left to the reader.
+set file [open $::env(VIEW_FILE)]
+set text [read $file]
+close $file
+set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+if {$count == 0 || [regexp -line {^set_driving_cell .*-library} $text]} {
+    utl::error FLW 985 "The constraints' driving cells were not written as expected."
+}
+set file [open $::env(VIEW_FILE) w]
+puts -nonewline $file $text
+close $file

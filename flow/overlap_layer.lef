@@ -1,0 +1,7 @@
+VERSION 5.8 ;
+
+LAYER OVERLAP
+  TYPE OVERLAP ;
+END OVERLAP
+
+END LIBRARY
