@@ -1,5 +1,5 @@
 # Each check fails on a missing or unread input.
-.PHONY: four-state scan-shift targets bench signoff paths
+.PHONY: four-state scan-shift targets bench signoff release paths
 
 CHECKS := build/checks
 SIGNOFF_CONFIG ?= signoff/memmingen_et.toml
@@ -72,19 +72,24 @@ bench: $(CHECKS)/bench.f
 
 # SIGN-OFF
 # Builds the design to GDS, then runs the sign-off command, the paths report from its run, the
-# equivalence jobs on the synthesized and the final netlist, and every check above on the final
-# database and netlist. All of them run, so one call shows every miss. The sign-off command has a
-# line of its own, so that make -n only prints it.
+# equivalence jobs on the synthesized and the final netlist, every check above on the final
+# database and netlist, and the hand-off views' check. All of them run, so one call shows every
+# miss. make release is the same with the sign-off command's release bars, under which no item may
+# stand open. The sign-off command has a line of its own, so that make -n only prints it.
+release: SIGNOFF_RUN_FLAGS := --release
+release: signoff
+
 signoff:
 	$(MAKE) --no-print-directory $(FINAL_TARGET)
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) || echo "sign-off command" >> $(CHECKS)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) || echo "sign-off command" >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory paths || echo paths >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory equiv-synth || echo equiv-synth >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory equiv-final || echo equiv-final >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory four-state || echo four-state >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || echo scan-shift >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory targets TARGETS_STAGE=final || echo targets >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory handoff-check || echo handoff-check >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check passed"
