@@ -139,6 +139,28 @@ foreach line [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
     }
 }
 
+# SUPPLY ACCESS
+# The routing layer above the supply straps stays open. The block draws nothing on it, and the chip
+# feeds every strap along its length from its own straps there, through vias onto the pins.
+set open_layers {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] {
+            set cut [[$shape getTechLayer] getUpperLayer]
+            if {$cut ne "NULL" && [$cut getUpperLayer] ne "NULL"} {
+                lappend open_layers [[$cut getUpperLayer] getName]
+            }
+        }
+    }
+}
+set open_layers [lsort -unique $open_layers]
+foreach layer $open_layers {
+    set blocked [lsearch -all -inline -not -exact $blocked $layer]
+}
+
 set obstructions [list "  OBS"]
 foreach layer $blocked {
     set rects $l_shape
@@ -164,4 +186,4 @@ foreach rect $l_shape {
 set output [open $::env(VIEW_FILE) w]
 puts $output [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstructions [lrange $lines $end end]] \n]
 close $output
-puts "Abstract: [llength $blocked] layers blocked over the L, [llength [concat {*}[dict values $channels]]] pin channels, $setback_pins of them through a gap"
+puts "Abstract: [llength $blocked] layers blocked over the L, [join $open_layers ", "] open above the supply pins, [llength [concat {*}[dict values $channels]]] pin channels, $setback_pins of them through a gap"

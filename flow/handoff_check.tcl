@@ -93,6 +93,46 @@ switch $step {
             if {![$master isBlock] || $width != 2 * $height || $overlap_area != 0.75 * $width * $height} {
                 fail "abstract: $top is not an L-shaped block of 2H by H ([$master getType], [expr {double($width) / $dbu}] by [expr {double($height) / $dbu}] um, overlap area [expr {$overlap_area / $dbu / $dbu}] um2)"
             }
+
+            # SUPPLY ACCESS
+            # The chip feeds the supply straps through vias from the routing layer above them, so no
+            # obstruction on that layer may cover a strap.
+            set straps 0
+            set covered 0
+            set strap_layers {}
+            foreach term [$master getMTerms] {
+                if {[$term getSigType] ni {POWER GROUND}} {
+                    continue
+                }
+                foreach pin [$term getMPins] {
+                    foreach shape [$pin getGeometry] {
+                        incr straps
+                        set layer [$shape getTechLayer]
+                        set cut [$layer getUpperLayer]
+                        if {$cut eq "NULL" || [$cut getUpperLayer] eq "NULL"} {
+                            fail "abstract: supply pin [$term getName] on [$layer getName] has no layer above it"
+                            continue
+                        }
+                        set above [$cut getUpperLayer]
+                        lappend strap_layers "[$layer getName] under [$above getName]"
+                        foreach obstruction [$master getObstructions] {
+                            if {[$obstruction getTechLayer] eq $above
+                                && [$obstruction xMin] < [$shape xMax] && [$obstruction xMax] > [$shape xMin]
+                                && [$obstruction yMin] < [$shape yMax] && [$obstruction yMax] > [$shape yMin]} {
+                                incr covered
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+            if {$straps == 0} {
+                fail "abstract: no supply pins"
+            } elseif {$covered > 0} {
+                fail "abstract: $covered of $straps supply straps are covered on the layer above them"
+            }
+            puts "handoff-check: abstract: $straps supply straps, [join [lsort -unique $strap_layers] ", "], $covered covered from above"
+
             set abstract_pins {}
             foreach term [$master getMTerms] {
                 if {[$term getSigType] ni {POWER GROUND}} {
