@@ -183,6 +183,15 @@ foreach rect $l_shape {
     lappend obstructions [rect_line "    " $rect]
 }
 
+# The block may also stand mirrored about the x axis (FS), which keeps its I/Q pins west.
+set size [lsearch -regexp $lines {^  SIZE }]
+if {$size < 0 || $size > $start} {
+    utl::error FLW 986 "The abstract has no SIZE line ahead of its obstructions."
+}
+set lines [linsert $lines [expr {$size + 1}] "  SYMMETRY X ;"]
+incr start
+incr end
+
 set output [open $::env(VIEW_FILE) w]
 puts $output [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstructions [lrange $lines $end end]] \n]
 close $output
