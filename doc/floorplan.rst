@@ -229,8 +229,8 @@ within the kit's 30 um of a tap.
 The static drop is judged by sign-off at the power of the testbench's
 workload on the routed netlist, with 2 mW added for each capture SRAM and
 3 mW for the shaping table, and the supply fed over the M9 straps. The
-routed design draws 50.2 mW at the typical corner and drops 7.5 mV, 1.07% of
-the supply, against the limit of 3% on each rail (run 003). That leaves room
+routed design draws 50.3 mW at the typical corner and drops 7.5 mV, 1.07% of
+the supply, against the limit of 3% on each rail (run 007). That leaves room
 for the chip's own grid, whose drop adds to the block's.
 
 Scan
@@ -323,10 +323,13 @@ Hand-off views
      - the layout, with the SRAMs as empty cells
    * - ``memmingen_et.lef``
      - the abstract, with pins and the supply straps on M9
+   * - ``overlap_layer.lef``
+     - the OVERLAP layer that the abstract's outline needs, read after the
+       kit's technology LEF
    * - ``memmingen_et_slow.lib``, ``memmingen_et_fast.lib``
      - timing views of the functional mode, SS and FF
    * - ``memmingen_et.v``
-     - the routed netlist, without fill and taps
+     - the routed netlist after the ECO stage, without fill and taps
    * - ``memmingen_et_slow.spef``, ``memmingen_et_fast.spef``
      - extracted parasitics
    * - ``memmingen_et_func.sdc``, ``memmingen_et_shift.sdc``
@@ -334,10 +337,15 @@ Hand-off views
        reference register, as the routed design reads them
 
 The abstract blocks every layer that the block uses over the whole L and
-leaves the notch free. Its SIZE is still the 2H by H box, because LEF
-describes an outline other than a rectangle only through an OVERLAP layer,
-which the kit's technology LEF leaves out. The design that places the block
-must allow the converter's macro to overlap that box in the notch.
+leaves the notch free. Its SIZE is the 2H by H box, because LEF describes an
+outline other than a rectangle only through an OVERLAP obstruction, so the L
+is drawn again on an OVERLAP layer. The kit's technology LEF has none, and
+``flow/overlap_layer.lef`` declares it. Each signal pin gets a channel through
+the obstruction on its own layer out to its edge, one wide-metal spacing
+wider than the pin on each side: without them the router of a trial chip
+floorplan left shorts at every notch pin. ``make handoff-check`` reads the
+views with the kit's and times each mode from the netlist, SPEF and
+constraints, as ``doc/integration.rst`` describes.
 
 Each Liberty view is written in a session that loads its own corner alone,
 so that the fast view cannot take the slow corner's clock-to-output. The

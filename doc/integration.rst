@@ -2,27 +2,32 @@ Integration notes
 =================
 
 Memmingen-ET is delivered as a hard macro, placed four times on the chip, once
-per transmit chain. Each copy sits against the envelope converter's hard
-macro, which fills the notch in the block's south-east corner.
+per transmit chain. Each copy holds the envelope converter's hard macro in the
+notch of its L. Figures below come from run 007
+(``runs/007-final-limits.rst``), whose layout release 1.0 builds, unless a
+line names another run.
 
 Views
 -----
 
-``make handoff`` builds every view from the committed sources into
-``build/flow/handoff/``:
+``make handoff`` builds every view from a clean checkout into
+``build/flow/handoff/``, and ``make handoff-check`` loads them as the chip
+would. None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+   * - layout, merged with the standard cells
      - ``memmingen_et.gds``
    * - abstract
      - ``memmingen_et.lef``
+   * - technology addition for the abstract
+     - ``overlap_layer.lef``
    * - timing of the functional mode, SS and FF
      - ``memmingen_et_slow.lib``, ``memmingen_et_fast.lib``
-   * - netlist
+   * - netlist after the ECO stage
      - ``memmingen_et.v``
    * - parasitics, one per corner
      - ``memmingen_et_slow.spef``, ``memmingen_et_fast.spef``
@@ -32,63 +37,219 @@ Views
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the driving-cell lines. With several corners loaded
 the fast view would carry the slow clock-to-output and hide hold misses at
-the chip level.
+the chip level. The kit has one set of extraction rules, so both SPEF files
+hold the same extraction and serve every corner. The constraints name only
+ports, cells and pins of the netlist, and source no file.
+
+The SRAMs are the kit's abstracts: their LEF carries pins and obstructions on
+M1 to M4, their Liberty is a typical view (0.7 V, 25 C) used at every corner,
+and the GDS holds them as empty cells. Every figure that passes through an
+SRAM is an estimate.
 
 Placement
 ---------
 
-* The macro is L-shaped. Its abstract has the size of the 2H by H bounding
-  box, with obstructions over the L only, and leaves the notch free. The
-  kit's technology LEF has no overlap layer, so the chip's floorplan must
-  allow the converter macro to overlap the box in the notch. Nothing of the
-  block is placed, routed or pinned there.
-* The command pins (``cmd_*``) sit on the notch's east-facing edge and the
-  sense pins (``sense_*``) on its south-facing edge, facing the converter.
-  The I/Q pins are on the west edge, the AXI4-Lite pins and ``irq`` on the
-  north edge, west part, ``clk`` and ``rst_n`` on the north edge at the
-  inner corner of the L, and the scan ports on the west edge, upper part.
-* Signals use M1 to M7. The block's supply pins are its M9 straps. The
-  abstract obstructs every layer up to M9 and the pad layer over the whole
-  L, so the chip routes nothing across the block and connects its supply to
-  those straps.
+The block is an L of H = 109.62 um: a bounding box of 219.24 x 109.62 um
+without its south-east quarter (x 109.62 to 219.24 um, y 0 to 54.81 um),
+where the converter sits. The abstract's SIZE is the box. Its obstructions
+cover the L on every layer the block uses, and the L is drawn again on the
+OVERLAP layer, so that the chip's placer takes the L, not the box, as the
+block's footprint. The kit's technology LEF has no OVERLAP layer, so
+``overlap_layer.lef`` must be read right after it, as technology (``read_lef
+-tech`` where the tool takes a second technology file, or merged into a
+copy of the technology LEF where it does not). Without it the OVERLAP
+obstruction is dropped with a warning and the box counts as occupied.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-* ``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) are asynchronous. No timing
-  relation between them is needed at the chip level.
-* The block's port budgets count from the mean clock arrival at its port
-  registers, which the chip's clock tree must balance against its own
-  registers at the converter and the front end.
-* ``rst_n`` and ``axi_rst_n`` may be asserted asynchronously. They must stay
-  low for at least 16 ``clk`` and 8 ``axi_clk`` cycles with the clocks
-  running, and are released synchronously inside the block.
-* ``scan_en`` is held low in functional mode. In shift mode both clocks run at
-  100 MHz, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
-  Chain 15 holds only ``axi_clk`` flops.
+   * - ports
+     - edge
+     - layer
+   * - ``iq_*``
+     - west, lower half
+     - M4
+   * - ``scan_*``
+     - west, upper half
+     - M4
+   * - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n``
+     - north, west part
+     - M5
+   * - ``clk``, ``rst_n``
+     - north, above the inner corner of the L
+     - M5
+   * - ``cmd_*``
+     - notch edge at x = 109.62 um, facing east into the notch
+     - M4
+   * - ``sense_*``
+     - notch edge at y = 54.81 um, facing south into the notch
+     - M5
+
+The notch pins stand 0.1 um back from the notch edges. Each signal pin has a
+channel through the obstruction on its own layer out to the edge, so the
+chip's router reaches it from outside. In a trial chip floorplan the router
+reached the notch pins with no violation. OpenROAD's global router needed
+congestion allowed under the command pins, after which its detailed router
+left none.
+
+Two orientations keep the I/Q pins on the west side and the command and sense
+pins facing the converter: N as drawn, and FS (mirrored about the x axis,
+``SYMMETRY X`` in the abstract), which moves the notch to the north-east and
+turns the sense edge to face north. The M9 straps keep their x positions in
+both. Orientations that mirror about the y axis or rotate put the I/Q pins
+east, north or south and are not used. The block's M4 pins must stay on the
+chip's M4 track grid: the origin's y is a multiple of 2.16 um for N, and
+1.62 um plus a multiple of 2.16 um for FS (x was tried at 10.8 um only).
+Placed off that grid, the router found no access point on any M4 pin.
+
+The converter may sit anywhere inside the notch, and the command and sense
+nets run straight from its pins to the notch edges. No standard cell of the
+chip goes into the notch: the legalizer takes the notch as part of the block,
+and the chip's rails do not reach it. The chip cuts its rows back at least
+0.5 um from every edge of the L, outer and notch edges alike, and keeps its
+grid's macro halo at 0 on the open sides of the notch. With no halo the first
+row's M1 and M2 rails lie on or against the block's obstruction, and the
+router's check found 1,328 shorts in a trial floorplan. With 0.5, 1 and 2 um
+it found none, with cells legalized 0.54, 1.03 and 2.05 um from the edges.
+
+The four instances stand in a column, each with its converter in its own
+notch. An FS instance placed below an N one puts the two notches face to face
+across a 109.62 x 109.62 um opening that holds both converters, and keeps the
+AXI4-Lite pins and the clocks of both on the outer edges of the pair. The two
+then stand 1.08 um plus a multiple of 2.16 um apart, for the track grid. In a
+trial with them 3.24 um apart, placement passed, all 30 command and sense
+nets of each block routed with no violation, every M9 strap of both received
+V9 arrays from the chip's Pad straps, and both rails were fully connected.
 
 Power
 -----
 
-On the workload run the block draws 50.3 mW (run 006, an estimate, since the
-SRAMs have typical views only and are counted at 2 mW for each capture SRAM
-and 3 mW for the shaping table). At 0.7 V that is about 72 mA on each rail.
+The supply pins are the block's M9 straps, ten for each rail, 1.6 um wide at
+a pitch of 21.6 um, running north and south over the whole height of the L
+where they lie (the five straps of each rail over the east half stop at the
+notch). Signals use M1 to M7, and M8 and M9 carry only the block's mesh.
 
-The supply pins are the M9 straps, ten for each rail at a pitch of 21.6 um,
-running north and south over the whole height of the L where they lie. The
-static drop of 1.07% (7.5 mV) holds when the chip feeds every strap along its
-length, as the sign-off analysis assumes. The chip must therefore cross each
-M9 strap with its own grid, and not feed the block from a few points. At the
-chip level the drop of the chip's grid down to those straps adds to the
-block's own, so the chip's share and the block's share must together stay
-within the 3% budget of the transmit chain.
+On the workload run the block draws 50.3 mW at the typical corner, an
+estimate, since the SRAMs have typical views only and are counted at 2 mW
+for each capture SRAM and 3 mW for the shaping table. At 0.7 V that is about
+72 mA on each rail. With that power, the sign-off's static analysis finds a
+drop of 7.5 mV (1.07%) on each rail when every M9 strap is fed along its whole
+length. The chip must therefore feed every strap along its length, and not
+from a few points at the block's edge.
+
+The abstract leaves the Pad layer open over the L, since the block draws
+nothing there, and obstructs M1 to M9. The chip feeds the straps from its own
+Pad straps running east and west over the block, with a V9 array at every
+crossing of a strap of its own rail. In a trial chip floorplan with two
+instances, Pad straps 1.6 um wide with one VDD and one VSS strap every
+21.6 um (and every 10.8 um) gave V9 arrays on all 40 straps, no unconnected
+supply pin and no violation in the router's check. The V9 arrays must lie
+wholly inside the strap, with a cut pitch of at least 0.089 um, since the
+kit's default of 0.078 um leaves the cuts closer than the V9 spacing rule.
+The chip draws no M9 of its own over the L.
+
+The chip's grid adds its own drop to the block's, and the two together must
+stay within the 3% budget of the transmit chain.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) are asynchronous. No timing
+relation between them is needed at the chip level. Each enters at one pin and
+drives the block's own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the registers, SS / TT / FF
+     - registers
+   * - ``clk``
+     - 215.7 / 159.3 / 127.8 ps
+     - 3,814 flops and the 9 SRAMs
+   * - ``axi_clk``
+     - 115.3 / 83.8 / 65.9 ps
+     - 108 flops
+
+The sign-off run finds a clock skew of 30.3 ps and the port registers within
+9.9 ps of their clock's mean arrival. The port budgets count from that mean
+arrival, so the chip's tree must deliver its own launching and capturing
+edges at the converter and the front end balanced against it.
+
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted asynchronously.
+They must stay low for at least 16 ``clk`` cycles and 8 ``axi_clk`` cycles,
+with the clocks running, and are released synchronously inside the block by
+two-flop synchronizers. Either reset may be released first, and either may be
+asserted alone. The bridge answers every access with SLVERR while the core is
+in reset, and its first request out of reset waits for the core's
+acknowledge to be low.
+
+Scan
+----
+
+Every flop is a scan flop. With ``scan_en`` high each chain shifts from
+``scan_in[i]`` to ``scan_out[i]`` on its own clock. The flops have an
+inverting output only, so a chain of odd length delivers its pattern
+inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - pattern at ``scan_out``
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
+     - ``clk``
+     - 254
+     - true
+   * - 3, 7, 11, 14
+     - ``clk``
+     - 255
+     - inverted
+   * - 15
+     - ``axi_clk``
+     - 108
+     - true
+
+The shift mode (``memmingen_et_shift.sdc``) runs both clocks at 100 MHz with
+``scan_en`` held at 1. The tester may drive inputs up to 4 ns after a shift
+edge and must strobe outputs no later than 4 ns before the next one. The
+functional ports stand still while shifting and are timed the same way, and
+the resets stay asynchronous. In functional mode ``scan_en`` must be held at 0.
+
+Timing as the chip sees it
+--------------------------
+
+``make handoff-check`` loads the netlist, the hand-off SPEF and each mode's
+constraints in fresh sessions, as a chip's timing run of the block alone
+would, and finds no unmatched object, no unannotated net and no endpoint left
+unconstrained beyond the block's own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS, ``clk`` / ``axi_clk``
+     - hold at FF, ``clk`` / ``axi_clk``
+   * - func
+     - +16.3 / +495.2 ps
+     - +13.0 / +15.1 ps
+   * - shift
+     - +5,688.0 / +5,595.2 ps
+     - +13.0 / +15.1 ps
+
+These use the flow's extraction, which is the one the views ship. The
+sign-off extracts afresh and finds +21.8 ps of setup and +12.8 ps of hold.
+Hold inside a block can read a few picoseconds worse in flat timing at the
+chip level than alone, which the hold margin of the ECO stage (10 ps) leaves
+room for.
 
 Vt mix and loop slack
 ---------------------
 
-Figures from ``make targets`` on the routed layout of run 006. Cells are
-counted by the threshold suffix of their names. Taps, fill and the SRAMs are
-left out.
+Cells are counted by the threshold suffix of their names (``make targets``).
+Taps, fill and the SRAMs are left out.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +275,9 @@ SLVT stays far under its 35% budget. Synthesis maps to LVT and SLVT only, and
 the RVT cells are buffers and small gates that timing and hold repair chose
 where they had slack, which lowers leakage. Flops and clock buffers are LVT.
 
+Both one-cycle loops are timed from the sign-off's own parasitics
+(``make paths``), on their paths to D:
+
 .. list-table::
    :header-rows: 1
 
@@ -121,12 +285,12 @@ where they had slack, which lowers leakage. Flops and clock buffers are LVT.
      - setup at SS
      - hold at FF
    * - slew limiter ``u_slew.command_q``
-     - +141.8 ps
-     - +29.6 ps
+     - +147.5 ps
+     - +46.4 ps
    * - training accumulator ``u_lms.accumulator_q``
-     - +201.9 ps
-     - +17.7 ps
+     - +208.5 ps
+     - +56.4 ps
 
-Neither loop sets the clock. The worst setup path of the block (+21.8 ps at
-sign-off) runs inside the half-band interpolator, and the slew limiter, the
-nearer of the two loops, still has about 140 ps in hand at 1.0 GHz.
+Neither loop sets the clock. The worst setup path of the block (+21.8 ps)
+runs inside the half-band interpolator's output adder and is set by its logic
+depth.
