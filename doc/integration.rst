@@ -3,8 +3,8 @@ Integration notes
 
 Memmingen-ET is delivered as a hard macro, placed four times on the chip, once
 per transmit chain. Each copy holds the envelope converter's hard macro in the
-notch of its L. Figures below come from run 007
-(``runs/007-final-limits.rst``), whose layout release 1.0 builds, unless a
+notch of its L. Figures below come from the release run of release 1.0
+(``runs/008-release-1.0.rst``), which rebuilt the layout of run 007, unless a
 line names another run.
 
 Views

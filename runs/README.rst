@@ -131,3 +131,11 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,018.8
+   * - `008 <008-release-1.0.rst>`__
+     - release 1.0: make release in a fresh clone of the tag, SIGNOFF PASS
+     - 21.8
+     - 0.0
+     - 12.8
+     - 0
+     - 0
+     - 4,018.8
