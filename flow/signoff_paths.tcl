@@ -71,6 +71,30 @@ foreach loop $::env(LOOP_REGISTERS) {
         [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
         [get_full_name [get_property $worst endpoint]]]
 }
+
+# Setup and hold into the data pins of each SRAM, at this corner
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
+if {[llength $macros] == 0} {
+    utl::error FLW 976 "No SRAM found."
+}
+foreach macro $macros {
+    set pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend pins $pin
+        }
+    }
+    foreach {macro_delay macro_check} {max setup min hold} {
+        set paths [find_timing_paths -to $pins -path_delay $macro_delay]
+        if {[llength $paths] == 0} {
+            utl::error FLW 977 "No $macro_check path ends at [get_full_name $macro] in mode $mode."
+        }
+        set worst [lindex $paths 0]
+        puts $report [format "%s %s %s macro %s slack_ps %.1f from %s to %s" $mode $corner $macro_check \
+            [get_full_name $macro] [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+            [get_full_name [get_property $worst endpoint]]]
+    }
+}
 close $report
 
 # The worst path of each group in full, wires apart from cells.

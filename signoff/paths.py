@@ -11,10 +11,15 @@ LOOPS = ["u_slew.command_q", "u_lms.accumulator_q"]
 
 WORST = re.compile(r"(\w+) (\w+) (setup|hold) worst_ps (-?[\d.]+)$")
 PATH = re.compile(r"(\w+) (\w+) (setup|hold) (clock|loop) (\S+) slack_ps (-?[\d.]+) from (\S+) to (\S+)$")
+MACRO = re.compile(r"(\w+) (\w+) (setup|hold) macro (\S+) slack_ps (-?[\d.]+) from (\S+) to (\S+)$")
 
 # The report's worst slack must equal the sign-off run's figure to this many ps, or the paths are
 # not from the same timing.
 TOLERANCE_PS = 0.01
+
+# Every SRAM input keeps the hold margin of the layout's last repair at each corner, on top of the
+# 50 ps that the SRAM's view asks.
+MACRO_HOLD_MARGIN_PS = 10.0
 
 
 def main():
@@ -26,6 +31,7 @@ def main():
     figures = json.loads((Path(args.signoff) / "report.json").read_text())["figures"]
     errors = []
     rows = []
+    every_sram = None
     for mode, corner, check in RUNS:
         report = Path(args.reports) / f"{mode}_{corner}.txt"
         if not report.exists():
@@ -33,11 +39,17 @@ def main():
             continue
         worst = None
         seen = {}
+        macros = {}
         for line in report.read_text().splitlines():
             if match := WORST.match(line):
                 worst = float(match[4])
             elif match := PATH.match(line):
                 seen[(match[4], match[5])] = (float(match[6]), match[7], match[8])
+            elif match := MACRO.match(line):
+                macros[(match[4], match[3])] = (float(match[5]), match[6], match[7])
+                if (match[1], match[2]) != (mode, corner):
+                    errors.append(f"{report}: line for another run: {line}")
+                continue
             else:
                 errors.append(f"{report}: unread line: {line}")
             if match and (match[1], match[2], match[3]) != (mode, corner, check):
@@ -56,6 +68,23 @@ def main():
                     continue
                 slack, start, end = seen[(kind, name)]
                 rows.append(f"{mode:5} {corner} {check:5} {kind:5} {name:20} {slack:9.1f} ps  {start} -> {end}")
+        names = {name for name, _ in macros}
+        if not names:
+            errors.append(f"{mode} {corner}: no SRAM in the report")
+        if every_sram is None:
+            every_sram = names
+        elif names != every_sram:
+            errors.append(f"{mode} {corner}: SRAMs {sorted(names ^ every_sram)} are in some runs only")
+        for name in sorted(names):
+            for macro_check in ("setup", "hold"):
+                if (name, macro_check) not in macros:
+                    errors.append(f"{mode} {corner}: no {macro_check} path into {name}")
+                    continue
+                slack, start, end = macros[(name, macro_check)]
+                rows.append(f"{mode:5} {corner} {macro_check:5} sram  {name:36} {slack:9.1f} ps  {start} -> {end}")
+                least = MACRO_HOLD_MARGIN_PS if macro_check == "hold" else 0.0
+                if slack < least:
+                    errors.append(f"{mode} {corner}: {macro_check} slack {slack:.1f} ps into {name}, below {least:.1f} ps")
         if worst is not None and figure is not None:
             rows.append(f"{mode:5} {corner} {check:5} worst {'':20} {worst:9.1f} ps  (sign-off run: {figure * 1000:.1f} ps)")
 
