@@ -2,6 +2,7 @@ PLACED_NETLIST := build/flow/results/placed.v
 include tools/tools.mk
 include tools/sim.mk
 include signoff/checks.mk
+include flow/eco1.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -265,15 +266,20 @@ flow-ci: $(RESULTS)/3_3_place_gp.odb $(REPORTS)/3_3_place_gp.rpt
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG = signoff/memmingen_et.toml
-CI_STEPS = model function flow equivalence early
+CI_STEPS = model function eco1-function flow equivalence early
 
-.PHONY: ci ci-model ci-function ci-flow ci-equivalence ci-early model-test
+.PHONY: ci ci-model ci-function ci-eco1-function ci-flow ci-equivalence ci-early model-test
 
 model-test ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# The patched RTL of ECO 1 with its patched bench, whose assertion watches the gated SRAM clocks.
+ci-eco1-function:
+	$(MAKE) --no-print-directory eco1-copy
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
@@ -309,3 +315,36 @@ doc/memmingen_et.png: $(RESULTS)/final.def flow/unit_picture.tcl flow/unit_pictu
 DENSITY_DEF ?= $(RESULTS)/placed.def
 region-density:
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/region_density.tcl DENSITY_DEF=$(abspath $(DENSITY_DEF)) 2>&1 | grep -v "^\[INFO"
+
+# ECO 1: CAPTURE SRAM CLOCK GATING
+# The released sources stay as they are. The ECO's patches are applied to a copy of the project under
+# build/eco1/project, where the released make rules synthesize, simulate and check the patched RTL
+# and bench. The copy is rewritten only where its content changes, so nothing there reruns for a date.
+ECO1 := build/eco1
+ECO1_COPY := $(ECO1)/project
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_COPIED := Makefile constraints design.json flow model rtl signoff tb tests tools
+ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1_COPY)
+
+.PHONY: eco1-copy eco1-synth eco1-bench
+
+eco1-copy:
+	rm -rf $(ECO1)/patched
+	mkdir -p $(ECO1)/patched $(ECO1_COPY)
+	cp -r $(ECO1_COPIED) $(ECO1)/patched/
+	for patch in $(ECO1_PATCHES); do patch -p1 --quiet --forward -d $(ECO1)/patched < $$patch || exit 1; done
+	rsync -rc --delete --exclude /build $(ECO1)/patched/ $(ECO1_COPY)/
+
+eco1-synth: eco1-copy
+	$(ECO1_MAKE) synth
+
+eco1-bench: eco1-copy
+	$(ECO1_MAKE) bench
+
+# The hand-off views of release 1.1 come from the ECO's database by the release's own rules.
+.PHONY: eco1-handoff eco1-handoff-check
+eco1-handoff: eco1-final
+	$(MAKE) --no-print-directory handoff $(ECO1_LAYOUT)
+
+eco1-handoff-check: eco1-final
+	$(MAKE) --no-print-directory handoff-check $(ECO1_LAYOUT)

@@ -74,12 +74,27 @@ bench: $(CHECKS)/bench.f
 # Builds the design to GDS, then runs the sign-off command, the paths report from its run, the
 # equivalence jobs on the synthesized and the final netlist, every check above on the final
 # database and netlist, and the hand-off views' check. All of them run, so one call shows every
-# miss. make release is the same with the sign-off command's release bars, under which no item may
-# stand open. The sign-off command has a line of its own, so that make -n only prints it.
-release: SIGNOFF_RUN_FLAGS := --release
+# miss. The sign-off command has a line of its own, so that make -n only prints it.
+#
+# make signoff signs off every released design in turn: release 1.0 (signoff-1.0) and ECO 1, which
+# is release 1.1 (signoff-eco1). make release is the same with the sign-off command's release bars,
+# under which no item may stand open. The flags reach the parts through the environment, because a
+# value on make's command line would go into the flow's stage keys.
+.PHONY: signoff-1.0 signoff-eco1 release-1.0 release-eco1
+
+release release-1.0 release-eco1: SIGNOFF_RUN_FLAGS := --release
 release: signoff
+release-1.0: signoff-1.0
+release-eco1: signoff-eco1
 
 signoff:
+	@status=0; \
+	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed $(ECO1_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
+	@echo "make signoff: every released design passed the sign-off command and every own check"
+
+signoff-1.0:
 	$(MAKE) --no-print-directory $(FINAL_TARGET)
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
@@ -91,5 +106,30 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || echo scan-shift >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory targets TARGETS_STAGE=final || echo targets >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory handoff-check || echo handoff-check >> $(CHECKS)/signoff.failed
-	@if [ -s $(CHECKS)/signoff.failed ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed); exit 1; fi
-	@echo "make signoff: the sign-off command and every own check passed"
+	@if [ -s $(CHECKS)/signoff.failed ]; then echo "make signoff-1.0: failed:" $$(cat $(CHECKS)/signoff.failed); exit 1; fi
+	@echo "make signoff-1.0: the sign-off command and every own check passed"
+
+# ECO 1 is signed off from its own database and configuration. The checks of the patched RTL and
+# bench run in the patched copy of the project, those of the layout here on the ECO's results.
+ECO1_CHECKS := build/eco1/checks
+ECO1_SIGNOFF_CONFIG = signoff/memmingen_et_eco1.toml
+ECO1_RESULTS = $(CURDIR)/build/eco1/flow/results
+ECO1_LAYOUT = WORK=$(CURDIR)/build/eco1/flow -o $(ECO1_RESULTS)/6_final.odb -o $(ECO1_RESULTS)/final.gds
+
+signoff-eco1:
+	$(MAKE) --no-print-directory eco1-final eco1-synth
+	mkdir -p $(ECO1_CHECKS)
+	rm -f $(ECO1_CHECKS)/signoff.failed
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) || echo "sign-off command" >> $(ECO1_CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory paths CHECKS=$(ECO1_CHECKS) PATHS_SIGNOFF=build/signoff/memmingen_et_eco1 \
+	    || echo paths >> $(ECO1_CHECKS)/signoff.failed
+	$(ECO1_MAKE) equiv-synth || echo equiv-synth >> $(ECO1_CHECKS)/signoff.failed
+	$(ECO1_MAKE) equiv-final FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v || echo equiv-final >> $(ECO1_CHECKS)/signoff.failed
+	$(ECO1_MAKE) four-state || echo four-state >> $(ECO1_CHECKS)/signoff.failed
+	$(ECO1_MAKE) scan-shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_REPORT=$(CURDIR)/build/flow/reports/scan_chains.txt \
+	    || echo scan-shift >> $(ECO1_CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO1_RESULTS)/final.def \
+	    TARGETS_REPORT=$(CURDIR)/build/eco1/flow/reports/6_final.rpt || echo targets >> $(ECO1_CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory handoff-check $(ECO1_LAYOUT) || echo handoff-check >> $(ECO1_CHECKS)/signoff.failed
+	@if [ -s $(ECO1_CHECKS)/signoff.failed ]; then echo "make signoff-eco1: failed:" $$(cat $(ECO1_CHECKS)/signoff.failed); exit 1; fi
+	@echo "make signoff-eco1: the sign-off command and every own check passed"
