@@ -14,3 +14,36 @@ memmingen_et,setup_slack_ns,0.021753
 memmingen_et,synth_cells,22595
 memmingen_et,timed_endpoints,17246
 memmingen_et,wire_length_um,228653
+memmingen_et_eco1,bench_axi_capture_ram_clock_share,0.042717
+memmingen_et_eco1,bench_capture_ram_clock_share,0
+memmingen_et_eco1,bench_command_msps,983.04
+memmingen_et_eco1,bench_datapath_capture_ram_clock_share,0
+memmingen_et_eco1,bench_envelope_ram_0_clock_share,0
+memmingen_et_eco1,bench_envelope_ram_1_clock_share,0
+memmingen_et_eco1,bench_envelope_ram_2_clock_share,0
+memmingen_et_eco1,bench_envelope_ram_3_clock_share,0
+memmingen_et_eco1,bench_latency_cycles,27
+memmingen_et_eco1,bench_resets_capture_ram_clock_share,0.000962
+memmingen_et_eco1,bench_sense_ram_0_clock_share,0
+memmingen_et_eco1,bench_sense_ram_1_clock_share,0
+memmingen_et_eco1,bench_sense_ram_2_clock_share,0
+memmingen_et_eco1,bench_sense_ram_3_clock_share,0
+memmingen_et_eco1,bench_spacing_capture_ram_clock_share,0
+memmingen_et_eco1,bench_training_capture_ram_clock_share,0.066447
+memmingen_et_eco1,bench_training_cut_capture_ram_clock_share,0.054596
+memmingen_et_eco1,bench_training_phase_capture_ram_clock_share,0.04392
+memmingen_et_eco1,bench_watchdog_capture_ram_clock_share,0
+memmingen_et_eco1,bench_workload_capture_ram_clock_share,0
+memmingen_et_eco1,cell_area_um2,4019.57
+memmingen_et_eco1,core_area_um2,23327.4
+memmingen_et_eco1,die_area_um2,24033.1
+memmingen_et_eco1,excepted_endpoints,356
+memmingen_et_eco1,exceptions,18
+memmingen_et_eco1,hold_slack_ns,0.012797
+memmingen_et_eco1,max_delays_ns,13
+memmingen_et_eco1,period_ns,1
+memmingen_et_eco1,power_mw,28.6901
+memmingen_et_eco1,setup_slack_ns,0.021749
+memmingen_et_eco1,synth_cells,22672
+memmingen_et_eco1,timed_endpoints,17262
+memmingen_et_eco1,wire_length_um,228947
