@@ -61,7 +61,10 @@ BUFx4f of its own at its clock pin, fed from the leaf net of the nearest
 register that no clock gate stops. If that leaf would clock the SRAM later
 than the registers' mean arrival, less ``SRAM_CLOCK_LEAD``, the feed moves up
 the tree one buffer at a time. The SRAMs must never hang behind a clock
-gate, because a gate that closes would stop the memory.
+gate, because a gate that closes would stop the memory. The one exception is
+release 1.1, in which each capture SRAM hangs behind the gate of its own
+enable, and that gate closes only in cycles in which the SRAM does nothing
+(see Capture SRAM gates below).
 
 ``SRAM_CLOCK_LEAD`` is 0. Each SRAM then lands on a leaf net and is clocked
 10 to 26 ps ahead of the mean register. A lead of 50 ps was tried first. It
@@ -133,24 +136,115 @@ step instead (run 003).
 Results
 -------
 
-Sign-off figures of the routed design, with extracted parasitics (run 006).
-Paths through an SRAM rest on its typical view with a derate and are
-estimates.
+Sign-off figures of the routed design, with extracted parasitics (run 006
+for release 1.0). Paths through an SRAM rest on its typical view with a
+derate and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.0
+     - release 1.1 (run 009)
    * - mean latency of ``clk`` at the port registers, SS / FF
      - 216 ps / 128 ps
+     - 216 ps / 128 ps
    * - skew of ``clk`` registers
-     - 30 ps
+     - 30.3 ps
+     - 33.3 ps
    * - largest distance of a port register from the mean
      - 9.9 ps
+     - 10.4 ps
    * - largest clock slew at a register (TT)
+     - 32 ps
      - 32 ps
    * - setup slack, functional mode, SS
      - 21.8 ps
+     - 21.7 ps
    * - hold slack, both modes, FF
      - 12.8 ps
+     - 12.8 ps
+
+Capture SRAM gates
+------------------
+
+Release 1.1 (ECO 1) edits the routed database of release 1.0
+(``flow/eco1.tcl``). The BUFx4f at each capture SRAM's clock pin is replaced
+by an ICGx4 of similar drive on the same nets: the leaf net of the register
+tree feeds CLK, and GCLK drives the SRAM's clock pin. ENA takes the net that
+drives the SRAM's ``ce_in``. SE taps the nearest branch of the ``scan_en``
+tree that carries ``scan_en`` uninverted. Nothing in the tree above the leaf
+nets changes, and only the nets that the edit touches are routed again.
+
+The gate is 21 sites wide against the buffer's 8, and no start cell may
+move. It is therefore placed over the buffer where the row has room,
+and otherwise in the nearest gap of fill or decap within 8 um of the SRAM's
+clock pin (``ECO1_GATE_RADIUS_UM``). Six of the eight went over their
+buffers. The gates of ``u_env_ram[0]`` and ``u_sense_ram[3]`` went into gaps
+5.53 um and 6.61 um from the clock pin. For those two the nearest
+``scan_en`` pin lay within 1 um, and for the other six it lay 41 to 45 um
+away. The ECO stage finds no slew, load or fanout miss.
+
+With the gate's delay and the rerouted leaf nets, each capture SRAM is now
+clocked 5 to 9 ps closer to the mean register. The flow's report
+(``flow/report_route.tcl``, SS, flow's extraction) gives these leads, with
+the mean register arrival at 233.7 ps in release 1.0 and 234.3 ps in
+release 1.1:
+
+.. list-table:: SRAM clock lead on the mean register, SS (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - release 1.0
+     - release 1.1 (run 009)
+   * - ``u_capture.u_env_ram[0]``
+     - 25.5
+     - 20.5
+   * - ``u_capture.u_env_ram[1]``
+     - 10.2
+     - 0.9
+   * - ``u_capture.u_env_ram[2]``
+     - 10.7
+     - 1.9
+   * - ``u_capture.u_env_ram[3]``
+     - 14.5
+     - 7.7
+   * - ``u_capture.u_sense_ram[0]``
+     - 14.9
+     - 8.5
+   * - ``u_capture.u_sense_ram[1]``
+     - 17.5
+     - 11.8
+   * - ``u_capture.u_sense_ram[2]``
+     - 22.4
+     - 16.8
+   * - ``u_capture.u_sense_ram[3]``
+     - 23.5
+     - 17.1
+   * - ``u_shaping.u_table`` (ungated, leaf net rerouted)
+     - 14.2
+     - 10.1
+
+At FF the ECO stage's extraction gives ``u_env_ram[1]`` and ``u_env_ram[2]``
+leads of -4.4 ps and -3.7 ps, so these two are clocked slightly after the
+mean register. A later SRAM clock costs hold at the SRAM's inputs, so every
+SRAM input was timed again on the sign-off's parasitics (``make paths``):
+
+.. list-table:: Worst hold into an SRAM input (``u_capture.u_sense_ram[1]``, ``wd_in[28]``, in release 1.1)
+   :header-rows: 1
+
+   * - corner
+     - release 1.0
+     - release 1.1 (run 009)
+   * - FF
+     - 17.4 ps
+     - 14.5 ps
+   * - SS
+     - 80.3 ps
+     - 76.3 ps
+
+The slack is counted beyond the 50 ps of hold that every SRAM input needs,
+and stays above the 10 ps margin of the ECO stage, so no hold buffer was
+added. The gates' enables come from registers in ``et_capture`` and have
+nearly a whole cycle. The ECO stage finds 573.1 ps of setup at SS and
+123.6 ps of hold at FF on them.

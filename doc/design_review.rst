@@ -146,3 +146,45 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
        reset of minimum length, SLVERR before the watchdog and OKAY from the
        third edge after release; bench ``resets``: an access in each of the
        13 cycles after ``rst_n`` falls
+
+ECO 1: capture SRAM clock gating
+--------------------------------
+
+The plan's section for ECO 1 (release 1.1) was reviewed in the same way
+before the ECO was made, against the requirements, the plan and the released
+design. No high-severity fault was shown. Ordinary operation, reset,
+four-state power-up, shift mode, the gate's enable timing, SRAM hold,
+equivalence and the power target were worked through and held. The two
+findings below were fixed in the plan, and run 009
+(``runs/009-eco1-release-1.1.rst``) is the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An ICG of similar drive is 21 sites wide against the BUFx4f's 8. Each
+       SRAM clock buffer sits in the first row in front of the SRAM's pins,
+       among drivers and hold buffers, so an ICG at the same spot can move a
+       neighbour. A detailed placement of the whole design would move
+       neighbours unseen.
+     - medium
+     - The ICG goes over the buffer if the row has room, otherwise into the
+       nearest free gap of its width within a few microns of the clock pin,
+       in place of fill or decap. No start cell moves.
+     - run 009: [frozen] placement passes (0 cells moved, 24 excepted
+       changes). The run record gives the free sites beside each buffer and
+       each ICG's distance from its pin.
+   * - E2
+     - Freezing the power grid's layers would take in M5 and M6, and the M1
+       and M2 rails. The rerouted clock, enable and ``scan_en`` nets use M2
+       to M7, so the layers check would fail on legitimate wires.
+     - low
+     - Only M8, M9, V7 and V8 are frozen, which no signal uses.
+     - run 009: [frozen] ``layer/M8``, ``M9``, ``V7`` and ``V8`` pass with
+       0 changes

@@ -7,6 +7,11 @@ notch of its L. Figures below come from the release run of release 1.0
 (``runs/008-release-1.0.rst``), which rebuilt the layout of run 007, unless a
 line names another run.
 
+Release 1.1 (ECO 1) gates the clocks of the eight capture SRAMs by a scripted
+edit of the routed database of release 1.0. Its figures come from the ECO's
+sign-off, run 009 (``runs/009-eco1-release-1.1.rst``), and are given beside
+those of release 1.0 where they differ.
+
 Views
 -----
 
@@ -40,6 +45,18 @@ the fast view would carry the slow clock-to-output and hide hold misses at
 the chip level. The kit has one set of extraction rules, so both SPEF files
 hold the same extraction and serve every corner. The constraints name only
 ports, cells and pins of the netlist, and source no file.
+
+The views of release 1.1 are written from the ECO database by
+``make eco1-handoff`` into ``build/eco1/flow/handoff/``, and
+``make eco1-handoff-check`` loads them. The netlist, GDS, SPEF and Liberty
+views change with the clock gates. The LEF and ``overlap_layer.lef`` are
+the same files as in release 1.0. The constraints set the same clocks,
+delays and exceptions, and only the register that each port delay takes as
+its reference is picked again as the one nearest the mean arrival
+(``u_basis.x_square_q[7]`` for ``clk`` and ``u_axi_bridge.s_axi_rdata[9]``
+for ``axi_clk``). The sign-off's [frozen] check finds the ports, pins,
+outline and supply straps unchanged and no cell of the release moved, so a
+chip floorplan built on release 1.0 takes release 1.1 as it is.
 
 The SRAMs are the kit's abstracts: their LEF carries pins and obstructions on
 M1 to M4, their Liberty is a typical view (0.7 V, 25 C) used at every corner,
@@ -129,13 +146,50 @@ a pitch of 21.6 um, running north and south over the whole height of the L
 where they lie (the five straps of each rail over the east half stop at the
 notch). Signals use M1 to M7, and M8 and M9 carry only the block's mesh.
 
-On the workload run the block draws 50.3 mW at the typical corner, an
-estimate, since the SRAMs have typical views only and are counted at 2 mW
-for each capture SRAM and 3 mW for the shaping table. At 0.7 V that is about
-72 mA on each rail. With that power, the sign-off's static analysis finds a
-drop of 7.5 mV (1.07%) on each rail when every M9 strap is fed along its whole
-length. The chip must therefore feed every strap along its length, and not
-from a few points at the block's edge.
+The sign-off's power on the workload run, at the typical corner, is an
+estimate, since the SRAMs have typical views only. To what their views give
+it adds the specification's 2 mW for each capture SRAM and 3 mW for the
+shaping table, in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (run 009)
+   * - power on the workload
+     - 50.3 mW
+     - 28.7 mW
+   * - of which SRAMs
+     - 44.4 mW
+     - 22.9 mW
+   * - of which clock network
+     - 1.34 mW
+     - 1.24 mW
+   * - of which leakage
+     - 1.21 mW
+     - 1.21 mW
+   * - current on each rail at 0.7 V
+     - about 72 mA
+     - about 41 mA
+   * - static IR drop, VDD / VSS
+     - 7.48 / 7.28 mV
+     - 7.46 / 7.25 mV
+
+The SRAMs' views charge the energy of every clock edge whether the SRAM is
+enabled or not, so the eight capture SRAMs took 21.5 mW in release 1.0 while
+the workload left them idle. In release 1.1 a capture SRAM is clocked only
+during a capture, an LMS pass or an AXI window read, and its view gives only
+its leakage (0.13 mW) otherwise. The workload clocks none of them. In the
+testbench's training run some capture SRAM is clocked in 6.6% of the core
+cycles and each one in 0.8 to 1.2%, so most of the 21.5 mW is saved while
+training too.
+
+The drop is 1.07% of the supply in both releases, with every M9 strap fed
+along its whole length. It hardly moves, because the analysis still charges
+each capture SRAM its 2 mW whatever its clock does, and the worst drop lies
+at the shaping table. The chip must feed every strap along its length, and
+not from a few points at the block's edge.
 
 The abstract leaves the Pad layer open over the L, since the block draws
 nothing there, and obstructs M1 to M9. The chip feeds the straps from its own
@@ -172,9 +226,12 @@ drives the block's own tree.
      - 108 flops
 
 The sign-off run finds a clock skew of 30.3 ps and the port registers within
-9.9 ps of their clock's mean arrival. The port budgets count from that mean
-arrival, so the chip's tree must deliver its own launching and capturing
-edges at the converter and the front end balanced against it.
+9.9 ps of their clock's mean arrival. In release 1.1 the skew is 33.3 ps,
+the port registers lie within 10.4 ps, and the mean arrival of ``clk`` is
+216.1 / 159.7 / 128.1 ps, while that of ``axi_clk`` stays within 0.1 ps. The
+port budgets count from that mean arrival, so the chip's tree must deliver
+its own launching and capturing edges at the converter and the front end
+balanced against it.
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted asynchronously.
 They must stay low for at least 16 ``clk`` cycles and 8 ``axi_clk`` cycles,
@@ -241,6 +298,8 @@ unconstrained beyond the block's own constraints.
 
 These use the flow's extraction, which is the one the views ship. The
 sign-off extracts afresh and finds +21.8 ps of setup and +12.8 ps of hold.
+The views of release 1.1 give the same func figures for ``clk`` (+16.3 ps
+and +13.0 ps), and its sign-off finds +21.7 ps and +12.8 ps.
 Hold inside a block can read a few picoseconds worse in flat timing at the
 chip level than alone, which the hold margin of the ECO stage (10 ps) leaves
 room for.
@@ -291,6 +350,7 @@ Both one-cycle loops are timed from the sign-off's own parasitics
      - +208.5 ps
      - +56.4 ps
 
-Neither loop sets the clock. The worst setup path of the block (+21.8 ps)
-runs inside the half-band interpolator's output adder and is set by its logic
+Release 1.1 gives the same four figures. Neither loop sets the clock. The
+worst setup path of the block (+21.8 ps, +21.7 ps in release 1.1) runs
+inside the half-band interpolator's output adder and is set by its logic
 depth.

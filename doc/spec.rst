@@ -264,6 +264,26 @@ Word w lies in SRAM w >> 8 at row w & 255. The envelope words fill
 ``u_capture.u_env_ram[0..3]`` and the sense words ``u_capture.u_sense_ram[0..3]``.
 A capture that ends inside a word writes that word with the missing lanes zero.
 
+Capture SRAM clocks
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 (ECO 1) the wrapper ``et_sram_256x64`` clocks its macro
+through an ``et_clock_gate``. The gate's enable is the wrapper's ``enable``,
+the macro's ``ce_in``, which ``et_capture`` already drives from a register,
+and its test enable is ``scan_en``. In functional mode the macro therefore
+sees a clock edge in exactly the cycles in which ``ce_in`` is high. A gated
+SRAM does what it did with a free-running clock and ``ce_in`` low: nothing,
+and ``rd_out`` holds. The testbench checks every capture SRAM's clock pin
+against ``ce_in`` in every core cycle after the first reset.
+
+The shaping table stays ungated. It is read on 983 of every 1,000 cycles in
+operation and its read lies on the forward path, so a gate would save little
+there and would add clock latency on a timed path.
+
+Release 1.0's RTL and testbench are kept as they are. The changes are the
+patches ``eco/eco1_rtl.patch`` and, for the testbench's check,
+``eco/eco1_tb.patch``, which make applies to a copy of the sources.
+
 Pairing by count
 ~~~~~~~~~~~~~~~~
 
@@ -417,6 +437,16 @@ All 3 TAPS products of the polynomial share one compressor tree in
 carry-save form, and the active bank is held as radix-4 digits, so that unit
 came out well under its first estimate.
 
+Power
+-----
+
+From release 1.1 the block must draw at most 31.0 mW on the workload run of
+the testbench. The sign-off of ECO 1 (run 009,
+``runs/009-eco1-release-1.1.rst``) gives 28.7 mW at the typical corner,
+against 50.3 mW for release 1.0. Both are estimates, since the SRAMs have
+typical views only. The saving is in the eight capture SRAMs, which the
+workload never enables and which no longer see a clock edge while idle.
+
 Clocks and resets
 -----------------
 
@@ -483,9 +513,10 @@ Every flop is a scan flop, and the chains never mix clocks. There are 16
 chains (``scan_in[15:0]``, ``scan_out[15:0]``) stitched by location after
 global placement. Chain 15 holds only the ``axi_clk`` flops (108), and chains
 0 to 14 share the ``clk`` flops in equal parts (254 or 255 each). ``scan_en``
-drives the clock gates' test enables. Shift
-runs at 100 MHz on both clocks. In the RTL the scan outputs are tied low until
-the chains are stitched.
+drives the clock gates' test enables. From release 1.1 that includes the
+gates of the capture SRAMs, so every SRAM clock runs while the chains shift.
+Shift runs at 100 MHz on both clocks. In the RTL the scan outputs are tied
+low until the chains are stitched.
 
 Floorplan
 ---------

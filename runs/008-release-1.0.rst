@@ -1,7 +1,7 @@
 008: release 1.0
 ================
 
-Release 1.0 is the tag ``release-1.0``, commit ``af8055c``. It was cloned
+Release 1.0 is commit ``af8055c``. It was cloned
 beside the locked limits into a fresh folder with no build folder, and
 ``make release`` (``make signoff`` with the sign-off command's release bars)
 built everything from synthesis to the hand-off views and ran every check

@@ -132,10 +132,18 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 4,018.8
    * - `008 <008-release-1.0.rst>`__
-     - release 1.0: make release in a fresh clone of the tag, SIGNOFF PASS
+     - release 1.0: make release in a fresh clone of commit af8055c, SIGNOFF PASS
      - 21.8
      - 0.0
      - 12.8
      - 0
      - 0
      - 4,018.8
+   * - `009 <009-eco1-release-1.1.rst>`__
+     - ECO 1 on the routed database of release 1.0, whole sign-off of memmingen_et_eco1, SIGNOFF PASS
+     - 21.7
+     - 0.0
+     - 12.8
+     - 0
+     - 0
+     - 4,019.6
