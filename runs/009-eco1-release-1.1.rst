@@ -126,6 +126,13 @@ The ECO's lines:
     make signoff-eco1: the sign-off command and every own check passed
     make signoff: every released design passed the sign-off command and every own check
 
+The same ``make release`` in a fresh clone of ``c74448a``, the README's
+commit after release 1.1 (``85e1ac3``), passed again in 17 minutes with the
+same verdicts, EQUIVALENT from all four equivalence jobs, and
+byte-identical routed netlists and DEF for both releases. ``.ci/run`` in a
+fresh clone of ``c74448a`` with an empty HOME ended with ``ci: 6 passed, 0
+failed`` in 6 minutes.
+
 Release 1.0 passed in the same run with 29 checks (``frozen`` is not
 applicable there) and every own check. Its routed netlist
 ``6_final.v`` has SHA-256 ``6dd21225...77690``, the same file as the build
