@@ -28,8 +28,9 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT, \
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/memmingen_et.v
 SYNTH_SDC = constraints/func.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl
 
 .PHONY: synth equiv-synth equiv-placed equiv-final FORCE
