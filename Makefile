@@ -3,6 +3,7 @@ include tools/tools.mk
 include tools/sim.mk
 include signoff/checks.mk
 include flow/eco1.mk
+include flow/grade.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -15,12 +16,17 @@ export TMPDIR := /tmp
 # The layout runs as ORFS stages. Their do- steps skip ORFS's own date checks, so this file decides
 # what reruns, and synthesis is never redone inside the flow.
 WORK := $(CURDIR)/build/flow
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG_INCLUDES :=
+FUNC_SDC := constraints/func.sdc
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+GLOBAL_PLACE_EXTRA_SCRIPTS :=
 RESULTS := $(WORK)/results
 REPORTS := $(WORK)/reports
 STAMPS := $(WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     WORK_HOME=$(WORK) \
     RESULTS_DIR=$(RESULTS) LOG_DIR=$(WORK)/logs REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(WORK)/objects \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES)
@@ -37,7 +43,7 @@ OPEN_SCRIPT = $(ORFS) --eval 'flow-script: ; $$(SCRIPT_COMMAND) $$(SCRIPT)' flow
 # given on the command line, go into the first key.
 FLOORPLAN_VARS = OUTLINE_* *FLOORPLAN* MACRO_* TAP* PDN_* POST_PDN_TCL *ROUTING_LAYER* IO_PLACER_* \
     LAYER_PARASITICS_FILE
-GLOBAL_PLACE_VARS = PLACE_DENSITY GPL_* SCAN_* *GLOBAL_PLACE* PLACED_DEF PLACED_NETLIST
+GLOBAL_PLACE_VARS = PLACE_DENSITY GPL_* SCAN_* SPARE_* *GLOBAL_PLACE* PLACED_DEF PLACED_NETLIST
 DETAIL_PLACE_VARS = *DETAIL_PLACE* *RESIZE* DPO_* ENABLE_DPO
 REPORT_VARS = LOOP_REGISTERS
 CTS_VARS = *CTS* SRAM_CLOCK_* FLOW_SDC_FILE HOLD_SLACK_MARGIN
@@ -48,38 +54,40 @@ FINISH_VARS = *FINAL_REPORT*
 ROUTE_STAGE_VARS = $(CTS_VARS) $(GLOBAL_ROUTE_VARS) $(DETAIL_ROUTE_VARS) $(ECO_VARS) $(FINISH_VARS)
 COMMAND_LINE_VALUES = $(strip $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 STAMP = $(PYTHON) flow/stamp.py
+STAMP_CONFIG = $(foreach config,$(FLOW_CONFIG_INCLUDES) $(FLOW_CONFIG),--config $(config))
 
 $(STAMPS)/import.key: $(SYNTH_NETLIST) FORCE
 	@mkdir -p $(STAMPS)
 	@echo '$(COMMAND_LINE_VALUES)' > $(STAMPS)/command_line.txt
-	@$(STAMP) $@ --config flow/config.mk \
+	@$(STAMP) $@ $(STAMP_CONFIG) \
 	    --except $(FLOORPLAN_VARS) $(GLOBAL_PLACE_VARS) $(DETAIL_PLACE_VARS) $(REPORT_VARS) $(ROUTE_STAGE_VARS) \
 	    -- $(SYNTH_NETLIST) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(STAMPS)/command_line.txt
 
 $(STAMPS)/floorplan.key: $(STAMPS)/import.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(FLOORPLAN_VARS) \
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(FLOORPLAN_VARS) \
 	    -- $< flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 
 $(STAMPS)/global_place.key: $(STAMPS)/floorplan.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(GLOBAL_PLACE_VARS) -- $< flow/scan_stitch.tcl flow/clear_notch.tcl flow/write_placed.tcl
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(GLOBAL_PLACE_VARS) -- $< flow/scan_stitch.tcl flow/clear_notch.tcl flow/write_placed.tcl \
+	    $(GLOBAL_PLACE_EXTRA_SCRIPTS)
 
 $(STAMPS)/detail_place.key: $(STAMPS)/global_place.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(DETAIL_PLACE_VARS) -- $< flow/write_placed.tcl
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(DETAIL_PLACE_VARS) -- $< flow/write_placed.tcl
 
 $(STAMPS)/cts.key: $(STAMPS)/detail_place.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(CTS_VARS) -- $< flow/pre_cts.tcl flow/post_cts.tcl
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(CTS_VARS) -- $< flow/pre_cts.tcl flow/post_cts.tcl
 
 $(STAMPS)/global_route.key: $(STAMPS)/cts.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(GLOBAL_ROUTE_VARS) -- $< flow/pre_global_route.tcl
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(GLOBAL_ROUTE_VARS) -- $< flow/pre_global_route.tcl
 
 $(STAMPS)/detail_route.key: $(STAMPS)/global_route.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(DETAIL_ROUTE_VARS) -- $<
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(DETAIL_ROUTE_VARS) -- $<
 
 $(STAMPS)/eco.key: $(STAMPS)/detail_route.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(ECO_VARS) -- $< flow/eco.tcl
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(ECO_VARS) -- $< flow/eco.tcl
 
 $(STAMPS)/finish.key: $(STAMPS)/eco.key FORCE
-	@$(STAMP) $@ --config flow/config.mk --only $(FINISH_VARS) -- $< flow/post_final_report.tcl
+	@$(STAMP) $@ $(STAMP_CONFIG) --only $(FINISH_VARS) -- $< flow/post_final_report.tcl
 
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/import.key
@@ -212,7 +220,7 @@ $(HANDOFF)/$(TOP).lef: $(RESULTS)/6_final.odb flow/handoff_abstract.tcl
 	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl VIEW_FILE=$@ > $(@:.lef=_lef.log) 2>&1 \
 	    || { tail -20 $(@:.lef=_lef.log); exit 1; }
 
-$(WORK)/objects/views.sdc: constraints/func.sdc
+$(WORK)/objects/views.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
@@ -222,9 +230,12 @@ $(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(WORK)/objects/views.sdc flow/h
 	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl CORNERS=$* VIEW_SDC=$(WORK)/objects/views.sdc \
 	    VIEW_FILE=$@ > $(@:.lib=_lib.log) 2>&1 || { tail -20 $(@:.lib=_lib.log); exit 1; }
 
-$(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb constraints/%.sdc flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC)
+$(HANDOFF)/$(TOP)_shift.sdc: constraints/shift.sdc
+
+$(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb flow/handoff_sdc.tcl
 	mkdir -p $(@D)
-	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl VIEW_SDC=$(CURDIR)/constraints/$*.sdc \
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl VIEW_SDC=$(CURDIR)/$(call mode_sdc,$*) \
 	    VIEW_FILE=$@ > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
 
 # HAND-OFF CHECK
@@ -237,8 +248,10 @@ HANDOFF_CHECK_LOGS := $(WORK)/handoff_check
 HANDOFF_CHECK = $(FLOW_SCRIPT) NUM_CORES=4 SCRIPT=$(CURDIR)/flow/handoff_check.tcl \
     HANDOFF_CHECKED=$(abspath $(HANDOFF_CHECKED)) CHECK_MODES='$(HANDOFF_MODES)'
 
-.PHONY: handoff-check
-handoff-check: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+.PHONY: handoff-check handoff-check-built
+
+# handoff-check-built checks the views as they stand, without remaking any of them.
+define HANDOFF_CHECK_RECIPE
 	mkdir -p $(HANDOFF_CHECK_LOGS)
 	@status=0; \
 	$(HANDOFF_CHECK) CHECK_STEP=views > $(HANDOFF_CHECK_LOGS)/views.log 2>&1 || status=1; \
@@ -246,7 +259,7 @@ handoff-check: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	for mode in $(HANDOFF_MODES); do \
 	    reference=$(HANDOFF_CHECK_LOGS)/$${mode}_reference; \
 	    rm -f $$reference.txt; \
-	    $(HANDOFF_CHECK) CHECK_STEP=reference CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    $(HANDOFF_CHECK) CHECK_STEP=reference CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/$$(case $$mode in (func) echo $(FUNC_SDC);; (*) echo constraints/$$mode.sdc;; esac) \
 	        CHECK_REFERENCE=$$reference.txt > $$reference.log 2>&1 || { status=1; tail -5 $$reference.log; }; \
 	    for corner in slow fast; do \
 	        log=$(HANDOFF_CHECK_LOGS)/$${mode}_$$corner.log; \
@@ -257,6 +270,13 @@ handoff-check: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff-check: passed"; else echo "handoff-check: failed"; fi; \
 	exit $$status
+endef
+
+handoff-check: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+	$(HANDOFF_CHECK_RECIPE)
+
+handoff-check-built:
+	$(HANDOFF_CHECK_RECIPE)
 
 # Through global placement, then the checks that must hold at every landing. Both checks run
 # before the target fails, so one run shows every miss.
@@ -266,9 +286,10 @@ flow-ci: $(RESULTS)/3_3_place_gp.odb $(REPORTS)/3_3_place_gp.rpt
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG = signoff/memmingen_et.toml
-CI_STEPS = model function eco1-function flow equivalence early
+CI_STEPS = model function eco1-function flow equivalence early grade-function grade-flow grade-equivalence grade-early
 
 .PHONY: ci ci-model ci-function ci-eco1-function ci-flow ci-equivalence ci-early model-test
+.PHONY: ci-grade-function ci-grade-flow ci-grade-equivalence ci-grade-early
 
 model-test ci-model:
 	$(PYTHON) -m pytest -q model
@@ -289,6 +310,21 @@ ci-equivalence:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/placed.def --out build/signoff/ci-early
+
+# The 1.1 GHz grade: its bench at its own periods, its synthesis and flow through global placement
+# with the same checks, the equivalence of its placed netlist and its early sign-off.
+ci-grade-function:
+	$(MAKE) --no-print-directory eco1-copy
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-grade-function
+
+ci-grade-flow:
+	$(MAKE) --no-print-directory grade-flow-ci
+
+ci-grade-equivalence:
+	$(GRADE_MAKE) equiv-placed PLACED_NETLIST=$(GRADE_RESULTS)/placed.v
+
+ci-grade-early:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/placed.def --out build/signoff/ci-grade-early
 
 ci:
 	@passed=0; failed=0; \

@@ -43,6 +43,51 @@ proc free_tree {root} {
     return $nets
 }
 
+# SRAMS BEHIND CLOCK GATES
+# The tree builder gives the output of a clock gate that clocks one SRAM a buffer of its own, which
+# delays the SRAM against the registers that drive its inputs. Where SRAM_CLOCK_GATE names a cell,
+# the SRAM goes back on the gate's output, the buffer is removed, and the gate becomes that cell, so
+# that it drives the SRAM's clock pin itself.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[info exists ::env(SRAM_CLOCK_GATE)] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [loads_of $gated]] != 1} {
+        continue
+    }
+    set buffer [[lindex [loads_of $gated] 0] getInst]
+    if {![is_buffer $buffer]} {
+        continue
+    }
+    set buffered [[$buffer findITerm Y] getNet]
+    set sinks [loads_of $buffered]
+    if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set sram_pin [lindex $sinks 0]
+    puts "SRAM clocks: [[$sram_pin getInst] getName] on [$gate getName]'s output, without [$buffer getName]"
+    $sram_pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered
+    $sram_pin connect $gated
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+}
+estimate_parasitics -placement
+
 # The registers' mean arrival and the leaf nets, taken before any SRAM joins the tree.
 set clock_name [lindex $::sram_clock_pins 0 1]
 set total 0.0

@@ -3,10 +3,13 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers.
 # Their clock pins leave the clock net while the tree is built, and post_cts.tcl hangs them on the
-# register tree.
+# register tree. SRAM_CLOCK_LIFTED can narrow this to some SRAM masters, so that an SRAM behind a
+# clock gate stays on the gate's output.
+set lifted [expr {[info exists ::env(SRAM_CLOCK_LIFTED)] ? $::env(SRAM_CLOCK_LIFTED) : "*"}]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match $lifted [$master getName]]} {
         continue
     }
     set pin [$inst findITerm clk]

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-USAGE = "usage: stamp.py KEY [--config MK (--only | --except) PATTERN...] -- FILE..."
+USAGE = "usage: stamp.py KEY [--config MK... (--only | --except) PATTERN...] -- FILE..."
 
 ASSIGNMENT = re.compile(r"^(?:override\s+)?(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*[:?+]?=")
 
@@ -39,12 +39,19 @@ def main(argv):
     split = argv.index("--")
     options, files = argv[2:split], argv[split + 1:]
 
+    # Several --config files are read in turn, as make includes them.
+    configs = []
+    while len(options) >= 2 and options[0] == "--config":
+        configs.append(options[1])
+        options = options[2:]
+
     digest = hashlib.sha256()
-    if options:
-        if len(options) < 3 or options[0] != "--config" or options[2] not in ("--only", "--except"):
+    if configs or options:
+        if not configs or not options or options[0] not in ("--only", "--except"):
             sys.exit(USAGE)
-        for line in config_lines(options[1], options[3:], options[2] == "--only"):
-            digest.update(line.encode() + b"\n")
+        for config in configs:
+            for line in config_lines(config, options[1:], options[0] == "--only"):
+                digest.update(line.encode() + b"\n")
     for name in files:
         path = Path(name)
         if not path.is_file():

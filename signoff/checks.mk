@@ -33,11 +33,12 @@ scan-shift: $(CHECKS)/scan/scan_shift.f
 TARGETS_STAGE ?= final
 TARGETS_DEF = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/results/placed.def,build/flow/results/final.def)
 TARGETS_REPORT = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/reports/3_place.rpt,build/flow/reports/6_final.rpt)
+TARGETS_OUTLINE ?= build/flow/reports/outline.txt
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 targets:
 	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --report $(TARGETS_REPORT) \
-	    --outline build/flow/reports/outline.txt --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	    --outline $(TARGETS_OUTLINE) --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	    --lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef
 
@@ -54,7 +55,7 @@ paths:
 	pids=""; for run in $(PATHS_RUNS); do \
 	    mode=$${run%:*}; corner=$${run#*:}; \
 	    $(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/signoff_paths.tcl PATHS_MODE=$$mode PATHS_CORNER=$$corner \
-	        PATHS_SDC=$(CURDIR)/constraints/$$mode.sdc PATHS_ODB=$(abspath $(PATHS_SIGNOFF))/layout/final.odb \
+	        PATHS_SDC=$(CURDIR)/$$(case $$mode in (func) echo $(FUNC_SDC);; (*) echo constraints/$$mode.sdc;; esac) PATHS_ODB=$(abspath $(PATHS_SIGNOFF))/layout/final.odb \
 	        SIGNOFF_OUT=$(abspath $(PATHS_SIGNOFF)) REPORT_FILE=$(CURDIR)/$(CHECKS)/paths/$${mode}_$$corner.txt \
 	        > $(CHECKS)/paths/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
@@ -76,22 +77,25 @@ bench: $(CHECKS)/bench.f
 # database and netlist, and the hand-off views' check. All of them run, so one call shows every
 # miss. The sign-off command has a line of its own, so that make -n only prints it.
 #
-# make signoff signs off every released design in turn: release 1.0 (signoff-1.0) and ECO 1, which
-# is release 1.1 (signoff-eco1). make release is the same with the sign-off command's release bars,
+# make signoff signs off every released design in turn: release 1.0 (signoff-1.0), ECO 1, which
+# is release 1.1 (signoff-eco1), and the 1.1 GHz grade, which is release 2.0 (signoff-2.0). make release is the same with the sign-off command's release bars,
 # under which no item may stand open. The flags reach the parts through the environment, because a
 # value on make's command line would go into the flow's stage keys.
-.PHONY: signoff-1.0 signoff-eco1 release-1.0 release-eco1
+.PHONY: signoff-1.0 signoff-eco1 signoff-2.0 release-1.0 release-eco1 release-2.0
 
-release release-1.0 release-eco1: SIGNOFF_RUN_FLAGS := --release
+release release-1.0 release-eco1 release-2.0: SIGNOFF_RUN_FLAGS := --release
 release: signoff
 release-1.0: signoff-1.0
 release-eco1: signoff-eco1
+release-2.0: signoff-2.0
 
 signoff:
 	@status=0; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed $(ECO1_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
+	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-2.0 || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed $(ECO1_CHECKS)/signoff.failed \
+	    $(GRADE_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
 	@echo "make signoff: every released design passed the sign-off command and every own check"
 
 signoff-1.0:
@@ -133,3 +137,47 @@ signoff-eco1:
 	$(MAKE) --no-print-directory handoff-check $(ECO1_LAYOUT) || echo handoff-check >> $(ECO1_CHECKS)/signoff.failed
 	@if [ -s $(ECO1_CHECKS)/signoff.failed ]; then echo "make signoff-eco1: failed:" $$(cat $(ECO1_CHECKS)/signoff.failed); exit 1; fi
 	@echo "make signoff-eco1: the sign-off command and every own check passed"
+
+# Release 2.0 is the 1.1 GHz grade, built and signed off in its own folder by the release's rules
+# with the grade's settings. Its RTL and bench are release 1.1's, so the four-state check and the
+# scan shift simulation run in ECO 1's patched copy, the latter on the grade's netlist and chains.
+# Each own check has a target of its own, which builds nothing, so that the sign-off command's
+# faults can run it on a damaged copy.
+GRADE_CHECKS := build/grade/checks
+GRADE_SIGNOFF_CONFIG = signoff/memmingen_et_1g1.toml
+GRADE_OWN_CHECKS = paths equiv-synth equiv-final four-state scan-shift targets handoff-check
+
+.PHONY: $(addprefix grade-,$(GRADE_OWN_CHECKS))
+
+grade-paths:
+	$(GRADE_MAKE) paths CHECKS=$(GRADE_CHECKS) PATHS_SIGNOFF=build/signoff/memmingen_et_1g1
+
+grade-equiv-synth:
+	$(GRADE_MAKE) equiv-synth
+
+grade-equiv-final:
+	$(GRADE_MAKE) equiv-final FINAL_NETLIST=$(GRADE_RESULTS)/6_final.v
+
+grade-four-state:
+	$(ECO1_MAKE) four-state
+
+grade-scan-shift:
+	$(ECO1_MAKE) scan-shift SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.txt
+
+grade-targets:
+	$(GRADE_MAKE) targets TARGETS_DEF=$(GRADE_RESULTS)/final.def TARGETS_REPORT=$(GRADE_REPORTS)/6_final.rpt \
+	    TARGETS_OUTLINE=$(GRADE_REPORTS)/outline.txt
+
+grade-handoff-check:
+	$(GRADE_MAKE) handoff-check-built
+
+signoff-2.0:
+	$(MAKE) --no-print-directory grade-final grade-handoff
+	mkdir -p $(GRADE_CHECKS)
+	rm -f $(GRADE_CHECKS)/signoff.failed
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) || echo "sign-off command" >> $(GRADE_CHECKS)/signoff.failed
+	for check in $(GRADE_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory grade-$$check || echo $$check >> $(GRADE_CHECKS)/signoff.failed; \
+	done
+	@if [ -s $(GRADE_CHECKS)/signoff.failed ]; then echo "make signoff-2.0: failed:" $$(cat $(GRADE_CHECKS)/signoff.failed); exit 1; fi
+	@echo "make signoff-2.0: the sign-off command and every own check passed"

@@ -1,6 +1,5 @@
 """Worst path of each clock and of each one-cycle loop, from the sign-off run's parasitics."""
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -22,13 +21,34 @@ TOLERANCE_PS = 0.01
 MACRO_HOLD_MARGIN_PS = 10.0
 
 
+# The sign-off run's worst slack of each mode and corner, and the core period, from the tables that
+# its timing check leaves under timing/MODE/CORNER. They are there before the run ends, so this report
+# can also be made from a run that is still at work.
+def signoff_timing(folder):
+    figures = {}
+    period_ps = None
+    for mode, corner, check in RUNS:
+        table = folder / "timing" / mode / corner / "sta.tsv"
+        if not table.exists():
+            sys.exit(f"{table}: missing")
+        for line in table.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "worst" and len(fields) == 3:
+                figures[f"{'setup' if fields[1] == 'max' else 'hold'}_slack_{mode}_{corner}_ns"] = float(fields[2])
+            elif fields[0] == "clock" and len(fields) >= 3 and fields[1] == "clk" and mode == "func":
+                period_ps = float(fields[2]) * 1000.0
+    if period_ps is None:
+        sys.exit(f"{folder}: no period of clk in the functional mode's timing tables")
+    return figures, period_ps
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="the sign-off run's folder, with report.json")
+    parser.add_argument("--signoff", required=True, help="the sign-off run's folder")
     parser.add_argument("--reports", required=True, help="the folder of MODE_CORNER.txt reports")
     args = parser.parse_args()
 
-    figures = json.loads((Path(args.signoff) / "report.json").read_text())["figures"]
+    figures, period_ps = signoff_timing(Path(args.signoff))
     errors = []
     rows = []
     every_sram = None
@@ -68,6 +88,12 @@ def main():
                     continue
                 slack, start, end = seen[(kind, name)]
                 rows.append(f"{mode:5} {corner} {check:5} {kind:5} {name:20} {slack:9.1f} ps  {start} -> {end}")
+                # A loop's own path does not change with the period, so its setup slack gives the fastest
+                # clock at which it still closes.
+                if kind == "loop" and check == "setup" and mode == "func":
+                    least_ps = period_ps - slack
+                    rows.append(f"{mode:5} {corner} {check:5} loop  {name:20} allows {least_ps:7.1f} ps, "
+                                f"{1000.0 / least_ps:.3f} GHz, at a period of {period_ps:.0f} ps")
         names = {name for name, _ in macros}
         if not names:
             errors.append(f"{mode} {corner}: no SRAM in the report")

@@ -1,0 +1,41 @@
+# RELEASE 2.0: THE 1.1 GHZ GRADE
+# Release 1.1's RTL, the released sources with ECO 1's patches in build/eco1/project as the grade's
+# design description lists them, built afresh by the release's own rules with the grade's constraints
+# and settings, in a build folder of its own.
+GRADE := build/grade
+GRADE_WORK := $(CURDIR)/$(GRADE)/flow
+GRADE_RESULTS := $(GRADE_WORK)/results
+GRADE_REPORTS := $(GRADE_WORK)/reports
+
+GRADE_SETTINGS = WORK=$(GRADE_WORK) FLOW_CONFIG=flow/config_1g1.mk FLOW_CONFIG_INCLUDES=flow/config.mk \
+    GLOBAL_PLACE_EXTRA_SCRIPTS=flow/spares.tcl FUNC_SDC=constraints/func_1g1.sdc \
+    SYNTH_DIR=$(GRADE)/synth SYNTH_SDC=constraints/func_1g1.sdc DESIGN_JSON=grade/memmingen_et_1g1.json
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+.PHONY: grade-synth grade-place grade-cts grade-route grade-final grade-flow-ci grade-handoff
+
+# The recursive calls carry the settings on make's command line, so these rules stand down there.
+ifneq ($(WORK),$(GRADE_WORK))
+
+grade-synth: eco1-copy
+	$(GRADE_MAKE) synth
+
+grade-place: grade-synth
+	$(GRADE_MAKE) place
+
+grade-cts: grade-synth
+	$(GRADE_MAKE) cts
+
+grade-route: grade-synth
+	$(GRADE_MAKE) route
+
+grade-final: grade-synth
+	$(GRADE_MAKE) final
+
+grade-flow-ci: grade-synth
+	$(GRADE_MAKE) flow-ci
+
+grade-handoff: grade-final
+	$(GRADE_MAKE) handoff
+
+endif

@@ -1,0 +1,159 @@
+include = "signoff/memmingen_et_1g1.limits.toml"
+design = "grade/memmingen_et_1g1.json"
+
+[files]
+synth = "build/grade/synth/memmingen_et.v"
+def = "build/grade/flow/results/final.def"
+gds = "build/grade/flow/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1g1.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco1/project/tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco1/project/tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# FROZEN LAYOUT
+# The grade is a new implementation in release 1.1's slot, so only what the chip sees of it is kept.
+[frozen]
+start = "build/eco1/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is a drop-in for release 1.1: the same ports, pin shapes, pin order and L, so that the chip takes either in the same slot with the same abstract"
+
+# PORT BUDGETS BEYOND THE LIMITS
+# The scan ports are timed against the tester in both modes, and in shift mode every other port is
+# held still by the tester, so each gets the same share of the 10 ns shift period.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY and SLVERR, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the block grants every access the same way, whatever its protection type"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously at the port and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the AXI reset is asserted asynchronously at the port and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset"]
+modes = ["func"]
+reason = "the bridge sees the core reset through a two-flop synchronizer, so it refuses accesses while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_bridge.bridge_request", "u_regs.core_acknowledge", "u_regs.irq_level"]
+reason = "the four-phase request and acknowledge and the interrupt level each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_bridge.bridge_write", "u_axi_bridge.bridge_address", "u_axi_bridge.bridge_write_data"]
+reason = "direction, address and write data are held from flops while the request is high and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data", "u_regs.core_error"]
+reason = "read data and status are held from flops while the acknowledge is high and taken only once the synchronized acknowledge is seen"
+
+# OWN CHECKS ON A BAD INPUT
+# Each fault damages one input of an own check in the copy and runs that check, which must fail.
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_L + /_ASAP7_75t_SL + /' build/grade/flow/results/final.def"
+command = "make grade-targets"
+says = "targets: FAIL"
+needs = ["build/grade/flow/results/final.def"]
+
+[[fault]]
+name = "bvalid_without_reset"
+build = "sed -i '/s_axi_bvalid <= 1.b0;/d' build/eco1/project/rtl/et_axi_bridge.sv"
+command = "make grade-four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "broken_scan_chain"
+build = "sed -i '0,/[.]SI([^)]*)/s//.SI(1'\"'\"'b0)/' build/grade/flow/results/6_final.v"
+command = "make grade-scan-shift"
+says = "scan shift: FAIL"
+needs = ["build/grade/flow/results/6_final.v", "build/grade/flow/reports/scan_chains.txt"]
+
+[[fault]]
+name = "synthesized_gate_swapped"
+build = "sed -i '0,/NAND2x1_ASAP7_75t_L/s//NOR2x1_ASAP7_75t_L/' build/grade/synth/memmingen_et.v"
+command = "make grade-equiv-synth"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/grade/synth/memmingen_et.v"]
+
+[[fault]]
+name = "final_gate_swapped"
+build = "sed -i '0,/NAND2x1_ASAP7_75t_L/s//NOR2x1_ASAP7_75t_L/' build/grade/flow/results/6_final.v"
+command = "make grade-equiv-final"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/grade/flow/results/6_final.v"]
+
+[[fault]]
+name = "abstract_without_irq"
+build = "sed -i '/^  PIN irq$/,/^  END irq$/d' build/grade/flow/handoff/memmingen_et.lef"
+command = "make grade-handoff-check"
+says = "handoff-check: failed"
+needs = ["build/grade/flow/handoff/memmingen_et.v", "build/grade/flow/handoff/memmingen_et.gds",
+    "build/grade/flow/handoff/memmingen_et_slow.spef", "build/grade/flow/handoff/memmingen_et_fast.spef"]
+release = true
+
+[[fault]]
+name = "paths_at_another_period"
+build = "sed -i 's/-period 909/-period 1000/' constraints/func_1g1.sdc"
+command = "make grade-paths"
+says = "sign-off paths: FAIL"
+needs = ["build/signoff/memmingen_et_1g1/layout/final.odb", "build/signoff/memmingen_et_1g1/parasitics/SS.spef",
+    "build/signoff/memmingen_et_1g1/parasitics/FF.spef",
+    "build/signoff/memmingen_et_1g1/timing/func/SS/sta.tsv", "build/signoff/memmingen_et_1g1/timing/func/FF/sta.tsv",
+    "build/signoff/memmingen_et_1g1/timing/shift/SS/sta.tsv", "build/signoff/memmingen_et_1g1/timing/shift/FF/sta.tsv",
+    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib"]
+release = true
