@@ -56,7 +56,8 @@ set_output_delay {*}$axi_edge -max 1100 $axi_outputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 
 # SCAN PORTS
-# The scan ports keep the tester's share of 40% of a cycle on either side, as while shifting.
+# The scan ports keep release 1.1's tester budgets of 400 ps on clk and 800 ps on axi_clk, which are
+# 44% of the grade's cycles and so stay above the 40% that the shift mode gives the tester.
 # Chain 15 holds the axi_clk flops and the other chains hold clk flops.
 for {set chain 0} {$chain < 16} {incr chain} {
     set edge [expr {$chain == 15 ? $axi_edge : $core_edge}]

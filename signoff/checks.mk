@@ -153,7 +153,7 @@ grade-paths:
 	$(GRADE_MAKE) paths CHECKS=$(GRADE_CHECKS) PATHS_SIGNOFF=build/signoff/memmingen_et_1g1
 
 grade-equiv-synth:
-	$(GRADE_MAKE) equiv-synth
+	$(GRADE_MAKE) equiv-synth -o $(GRADE)/synth/memmingen_et.v
 
 grade-equiv-final:
 	$(GRADE_MAKE) equiv-final FINAL_NETLIST=$(GRADE_RESULTS)/6_final.v

@@ -119,15 +119,15 @@ says = "scan shift: FAIL"
 needs = ["build/grade/flow/results/6_final.v", "build/grade/flow/reports/scan_chains.txt"]
 
 [[fault]]
-name = "synthesized_gate_swapped"
-build = "sed -i '0,/NAND2x1_ASAP7_75t_L/s//NOR2x1_ASAP7_75t_L/' build/grade/synth/memmingen_et.v"
+name = "synthesized_irq_not_inverted"
+build = '''perl -0pi -e 's/INVx1_ASAP7_75t_L (\S+) \(\n(\s*)\.Y\(irq\)/BUFx2_ASAP7_75t_L $1 (\n$2.Y(irq)/' build/grade/synth/memmingen_et.v'''
 command = "make grade-equiv-synth"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/grade/synth/memmingen_et.v"]
 
 [[fault]]
-name = "final_gate_swapped"
-build = "sed -i '0,/NAND2x1_ASAP7_75t_L/s//NOR2x1_ASAP7_75t_L/' build/grade/flow/results/6_final.v"
+name = "final_command_bit_inverted"
+build = '''perl -0pi -e 's/BUFx2_ASAP7_75t_R (\S+) \(\.A\(([^)]*)\),\n(\s*)\.Y\(cmd_data\[0\]\)\)/INVx2_ASAP7_75t_R $1 (.A($2),\n$3.Y(cmd_data[0]))/' build/grade/flow/results/6_final.v'''
 command = "make grade-equiv-final"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/grade/flow/results/6_final.v"]
