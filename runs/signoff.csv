@@ -14,6 +14,39 @@ memmingen_et,setup_slack_ns,0.021753
 memmingen_et,synth_cells,22595
 memmingen_et,timed_endpoints,17246
 memmingen_et,wire_length_um,228653
+memmingen_et_1g1,bench_axi_capture_ram_clock_share,0.042705
+memmingen_et_1g1,bench_capture_ram_clock_share,0
+memmingen_et_1g1,bench_command_msps,1081.45
+memmingen_et_1g1,bench_datapath_capture_ram_clock_share,0
+memmingen_et_1g1,bench_envelope_ram_0_clock_share,0
+memmingen_et_1g1,bench_envelope_ram_1_clock_share,0
+memmingen_et_1g1,bench_envelope_ram_2_clock_share,0
+memmingen_et_1g1,bench_envelope_ram_3_clock_share,0
+memmingen_et_1g1,bench_latency_cycles,27
+memmingen_et_1g1,bench_resets_capture_ram_clock_share,0.000963
+memmingen_et_1g1,bench_sense_ram_0_clock_share,0
+memmingen_et_1g1,bench_sense_ram_1_clock_share,0
+memmingen_et_1g1,bench_sense_ram_2_clock_share,0
+memmingen_et_1g1,bench_sense_ram_3_clock_share,0
+memmingen_et_1g1,bench_spacing_capture_ram_clock_share,0
+memmingen_et_1g1,bench_training_capture_ram_clock_share,0.066469
+memmingen_et_1g1,bench_training_cut_capture_ram_clock_share,0.054603
+memmingen_et_1g1,bench_training_phase_capture_ram_clock_share,0.043918
+memmingen_et_1g1,bench_watchdog_capture_ram_clock_share,0
+memmingen_et_1g1,bench_workload_capture_ram_clock_share,0
+memmingen_et_1g1,cell_area_um2,4123.6
+memmingen_et_1g1,core_area_um2,23327.4
+memmingen_et_1g1,die_area_um2,24033.1
+memmingen_et_1g1,excepted_endpoints,356
+memmingen_et_1g1,exceptions,18
+memmingen_et_1g1,hold_slack_ns,0.011575
+memmingen_et_1g1,max_delays_ns,12.727
+memmingen_et_1g1,period_ns,0.909
+memmingen_et_1g1,power_mw,29.5918
+memmingen_et_1g1,setup_slack_ns,0.019711
+memmingen_et_1g1,synth_cells,23139
+memmingen_et_1g1,timed_endpoints,17262
+memmingen_et_1g1,wire_length_um,237509
 memmingen_et_eco1,bench_axi_capture_ram_clock_share,0.042717
 memmingen_et_eco1,bench_capture_ram_clock_share,0
 memmingen_et_eco1,bench_command_msps,983.04
