@@ -38,4 +38,11 @@ grade-flow-ci: grade-synth
 grade-handoff: grade-final
 	$(GRADE_MAKE) handoff
 
+# The grade's routed layout, drawn as the README's picture of release 1.0 is.
+doc/memmingen_et_1g1.png: $(GRADE_RESULTS)/final.def flow/unit_picture.tcl flow/unit_picture.py
+	mkdir -p $(GRADE)/picture
+	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/unit_picture.tcl PICTURE_DEF=$< PICTURE_DUMP=$(GRADE)/picture/layout.txt \
+	    > $(GRADE)/picture/layout.log 2>&1 || { tail -20 $(GRADE)/picture/layout.log; exit 1; }
+	$(PYTHON) flow/unit_picture.py $(GRADE)/picture/layout.txt $@
+
 endif

@@ -21,13 +21,13 @@ UNITS = [
     ("u_regs", "registers", "#f5c400"),
 ]
 TOP_LEVEL = ("top level: port registers, clock gates, reset synchronizers, logic between units", "#000000")
-ADDED = ("added by the layout: clock tree, hold, repair and port buffers", "#a0a0a0")
+ADDED = ("added by the layout: clock tree, hold, repair and port buffers, spare gates", "#a0a0a0")
 TOP_INDEX, ADDED_INDEX = len(UNITS), len(UNITS) + 1
 
-# Cells that placement, clock tree synthesis and repair insert carry these names.
+# Cells that placement, clock tree synthesis, repair and the spare gates' script insert carry these names.
 ADDED_NAME = re.compile(
     r"^(clkbuf|clkload|rebuffer|hold|input|output|split|clone|wire|max_length|load_slew|"
-    r"sram_clock_buffer|ANTENNA)[_0-9]")
+    r"sram_clock_buffer|spare|ANTENNA)[_0-9]")
 
 # PIN GROUPS
 CLOCK_GROUP = "clocks, resets"
