@@ -97,7 +97,9 @@ from = ["u_regs.core_read_data", "u_regs.core_error"]
 reason = "read data and status are held from flops while the acknowledge is high and taken only once the synchronized acknowledge is seen"
 
 # OWN CHECKS ON A BAD INPUT
-# Each fault damages one input of an own check in the copy and runs that check, which must fail.
+# Each fault damages one input of an own check in the copy and runs that check, which must fail. The
+# paths report has none: a fault's copy keeps only report.json of a sign-off run's folder, and the
+# report times that run's own database with its parasitics.
 [[fault]]
 name = "slvt_everywhere"
 build = "sed -i 's/_ASAP7_75t_L + /_ASAP7_75t_SL + /' build/grade/flow/results/final.def"
@@ -137,23 +139,6 @@ name = "abstract_without_irq"
 build = "sed -i '/^  PIN irq$/,/^  END irq$/d' build/grade/flow/handoff/memmingen_et.lef"
 command = "make grade-handoff-check"
 says = "handoff-check: failed"
-needs = ["build/grade/flow/handoff/memmingen_et.v", "build/grade/flow/handoff/memmingen_et.gds",
-    "build/grade/flow/handoff/memmingen_et_slow.spef", "build/grade/flow/handoff/memmingen_et_fast.spef"]
-release = true
-
-[[fault]]
-name = "paths_at_another_period"
-build = "sed -i 's/-period 909/-period 1000/' constraints/func_1g1.sdc"
-command = "make grade-paths"
-says = "sign-off paths: FAIL"
-needs = ["build/signoff/memmingen_et_1g1/layout/final.odb", "build/signoff/memmingen_et_1g1/parasitics/SS.spef",
-    "build/signoff/memmingen_et_1g1/parasitics/FF.spef",
-    "build/signoff/memmingen_et_1g1/timing/func/SS/sta.tsv", "build/signoff/memmingen_et_1g1/timing/func/FF/sta.tsv",
-    "build/signoff/memmingen_et_1g1/timing/shift/SS/sta.tsv", "build/signoff/memmingen_et_1g1/timing/shift/FF/sta.tsv",
-    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
-    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
-    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
-    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
-    "build/signoff/memmingen_et_1g1/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib"]
-release = true
+needs = ["build/grade/flow/results/6_final.odb", "build/grade/flow/handoff/memmingen_et.v",
+    "build/grade/flow/handoff/memmingen_et.gds", "build/grade/flow/handoff/memmingen_et_slow.spef",
+    "build/grade/flow/handoff/memmingen_et_fast.spef"]
