@@ -1,7 +1,4 @@
 # RELEASE 2.0: THE 1.1 GHZ GRADE
-# Release 1.1's RTL, the released sources with ECO 1's patches in build/eco1/project as the grade's
-# design description lists them, built afresh by the release's own rules with the grade's constraints
-# and settings, in a build folder of its own.
 GRADE := build/grade
 GRADE_WORK := $(CURDIR)/$(GRADE)/flow
 GRADE_RESULTS := $(GRADE_WORK)/results
@@ -14,7 +11,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade-final grade-flow-ci grade-handoff
 
-# The recursive calls carry the settings on make's command line, so these rules stand down there.
+# The recursive calls carry the settings on make's command line, so these rules are left out there.
 ifneq ($(WORK),$(GRADE_WORK))
 
 grade-synth: eco1-copy

@@ -29,7 +29,7 @@ proc row_at {x y} {
     return NULL
 }
 
-# A cluster needs room for all its cells in one row, with a site to spare at either end.
+# A cluster needs room for all its cells in one row.
 set cluster_width [$tie_master getWidth]
 foreach master $masters {
     incr cluster_width [$master getWidth]
