@@ -2,8 +2,8 @@ Memmingen-ET clock trees
 ========================
 
 The block has two clock trees, one for ``clk`` (1.0 ns) and one for
-``axi_clk`` (2.0 ns). Both are built after detailed placement from buffers
-alone, so every register sees the rising edge of its port. The ``clk`` pin
+``axi_clk`` (2.0 ns), which are 0.909 ns and 1.818 ns in the 1.1 GHz grade.
+Both are built after detailed placement from buffers alone, so every register sees the rising edge of its port. The ``clk`` pin
 sits on the north edge at x = H, above the inner corner of the L. The
 ``axi_clk`` pin is with the AXI pins in the north-west corner, next to the
 bridge that it clocks.
@@ -248,3 +248,82 @@ and stays above the 10 ps margin of the ECO stage, so no hold buffer was
 added. The gates' enables come from registers in ``et_capture`` and have
 nearly a whole cycle. The ECO stage finds 573.1 ps of setup at SS and
 123.6 ps of hold at FF on them.
+
+The 1.1 GHz grade
+-----------------
+
+Release 2.0 runs the same design at 909 ps. It is a new layout in the same
+outline, so its tree is built afresh, and its functional constraints are
+``constraints/func_1g1.sdc`` in place of ``constraints/func.sdc``. The two
+files differ only where a bound follows a period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - release 1.1
+     - 1.1 GHz grade
+   * - ``clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - ``axi_clk`` period
+     - 2,000 ps
+     - 1,818 ps
+   * - ``rst_n`` to its synchronizer, maximum delay
+     - 1,000 ps
+     - 909 ps
+   * - ``axi_rst_n`` to its synchronizer, maximum delay
+     - 2,000 ps
+     - 1,818 ps
+   * - crossings into ``axi_clk`` / into ``clk``, maximum delay
+     - 2,000 / 1,000 ps
+     - 1,818 / 909 ps
+
+Each of these bounds is one period of the capturing clock, for the reasons
+given in Port budgets and in the constraints themselves. Uncertainty, the
+derates, the port budgets, which are absolute times, and the scan ports'
+tester budgets (400 ps and 800 ps, 44% of the grade's cycles) are the
+release's. The shift mode keeps ``constraints/shift.sdc``.
+
+``axi_clk`` is tightened as well because the testbench runs it at twice the
+core period, so the grade's simulations run it at 1,818 ps, and the power
+analysis accepts no clock faster than its constraint. The AXI paths had
++499.9 ps at 2,000 ps in release 1.1. In the grade they have +332.0 ps at
+1,818 ps (run 010).
+
+Capture SRAM gates in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade the capture SRAMs' clock gates come from synthesis, so only
+the shaping table's clock pin is lifted off the tree
+(``SRAM_CLOCK_LIFTED = fakeram7_256x32``) and hung on its own buffer as in
+release 1.0. Placement puts each capture gate within 3.5 um of its SRAM's
+clock pin, and the tree builder takes the gate's CLK as a sink of the
+register tree. It gives the gates leaf nets of three to five pins, each
+shared by two gates or with a few registers, whose buffers stand 5 to 44 um
+away (``u_sense_ram[3]``'s is the farthest), as a query of the routed
+database shows. The tree builder also adds one buffer between the gate and
+the SRAM, which ``post_cts.tcl`` removes, and the gate becomes an ICGx4
+(``SRAM_CLOCK_GATE``), the cell of ECO 1, so that it drives the SRAM's pin
+itself. An ICGx1 from synthesis left there clocked the SRAMs 90 ps late
+(``runs/grade-gate-drive.rst``).
+
+The flow's report at SS gives these leads on the mean register arrival of
+232.9 ps:
+
+.. list-table:: SRAM clock lead on the mean register, SS (ps), 1.1 GHz grade
+   :header-rows: 1
+
+   * - SRAM
+     - lead
+   * - ``u_capture.u_env_ram[0]`` to ``[3]``
+     - -3.8, -0.5, -0.3, +1.1
+   * - ``u_capture.u_sense_ram[0]`` to ``[3]``
+     - +1.1, +0.6, +4.1, +2.0
+   * - ``u_shaping.u_table`` (ungated, own buffer)
+     - -0.3
+
+Every SRAM input keeps its 50 ps of hold with the release's margin of
+10 ps. ``make paths`` on the grade's sign-off parasitics gives at least
++19.2 ps at FF (``u_capture.u_sense_ram[1]``, ``addr_in[4]``) and +82.8 ps
+at SS.

@@ -188,3 +188,71 @@ findings below were fixed in the plan, and run 009
      - Only M8, M9, V7 and V8 are frozen, which no signal uses.
      - run 009: [frozen] ``layer/M8``, ``M9``, ``V7`` and ``V8`` pass with
        0 changes
+
+Release 2.0: the 1.1 GHz grade
+------------------------------
+
+The plan's section for the 1.1 GHz grade was reviewed in the same way, against
+the requirements, the plan, the locked limits of the grade and the released
+design, before the grade was built. The four findings below were fixed in the
+plan. Run 010 (``runs/010-release-2.0.rst``) is the grade's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The testbench toggles ``axi_clk`` every ``period_ns``, so at
+       ``+period_ns=0.909`` the AXI clock runs at 1.818 ns. The power check
+       runs no clock faster than its constraint, so with ``axi_clk`` at
+       2.0 ns in the constraints it fails. Stating 2.0 ns in the design
+       description fails the bench check instead, since no run applies it.
+     - high
+     - The grade's constraints time ``axi_clk`` at 1,818 ps and bound the
+       crossings and ``axi_rst_n`` at one destination period. Its design
+       description states 0.909 and 1.818 ns.
+     - Run 010: the bench, power and sdc checks pass, and AXI setup is
+       +332.0 ps at 1,818 ps (``make paths``). CI runs the grade's bench
+       (``ci-grade-function``).
+   * - G2
+     - The released clock tree scripts lift every SRAM clock pin and hang it
+       on a buffer from a free-running leaf. On the grade's netlist, with
+       gates from synthesis, the eight gates would drive nothing: about
+       23.7 mW back, some 54 mW against 31.0 mW, and the patched bench's
+       gated-clock check fails. With a capture SRAM first, the stage stops on
+       a clock net with no registers.
+     - high
+     - Only the shaping table's pin is lifted (``SRAM_CLOCK_LIFTED``). Each
+       capture gate is a sink of the register tree next to its SRAM and
+       drives the SRAM itself as an ICGx4 (``SRAM_CLOCK_GATE``). SRAM input
+       hold keeps the 10 ps margin.
+     - Run 010: the gate simulation with the gated-clock check passes, the
+       workload takes 29.6 mW, and SRAM input hold is at least +19.2 ps at
+       FF (``make paths``). ``runs/grade-gate-drive.rst`` covers the gates'
+       drive.
+   * - G3
+     - The targets check holds the L to the smallest outline that carries
+       the floorplan's cells and macros at 54%. In the frozen L that allows
+       9,637.7 to 9,733.4 um\ :sup:`2`, 76 um\ :sup:`2` above release 1.1's
+       9,657.0 um\ :sup:`2`. Synthesis aimed at 909 ps that adds more than
+       2.1% to the logic fails it.
+     - medium
+     - Synthesis keeps the release's script and settings. The speed comes
+       from placement-stage repair, sizing and SLVT.
+     - Run 010: the targets check passes at 9,697.7 um\ :sup:`2` (53.80%),
+       as in ``runs/grade-first.rst``.
+   * - G4
+     - Spare flops kept out of scan fail the floorplan check (a flop that is
+       not a scan flop, or one on no chain), the scan shift check and the
+       unconstrained-endpoint check if the clock pin is tied.
+     - medium
+     - Spares are combinational gates only, inputs tied low and outputs
+       open, and count in the placed and routed utilization.
+     - CI runs the floorplan check on the grade (``ci-grade-flow``). In run
+       010 the scan shift through all 16 chains passes, with 21 clusters of
+       11 cells.

@@ -271,6 +271,62 @@ their hold at the fast corner, an overflow estimate from a global route,
 the cell area and the utilization over the L. The results are kept in
 ``runs/``.
 
+Spare gates
+-----------
+
+The 1.1 GHz grade (release 2.0) is a new base layout, so it carries spare
+gates for later metal-only fixes (``flow/spares.tcl``, run after global
+placement). A cluster is a TIELOx1 and ten LVT gates side by side in one
+row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - in each cluster
+     - in the layout
+   * - INVx2
+     - 2
+     - 42
+   * - BUFx4f
+     - 1
+     - 21
+   * - NAND2x1
+     - 2
+     - 42
+   * - NOR2x1
+     - 2
+     - 42
+   * - AOI22x1
+     - 1
+     - 21
+   * - OAI22x1
+     - 1
+     - 21
+   * - XOR2x1
+     - 1
+     - 21
+   * - TIELOx1, holding every input of the cluster low
+     - 1
+     - 21
+
+The clusters stand on a square grid of 20 um (``SPARE_PITCH_UM``), one at
+each grid point that falls on a row with room for the cluster. In the west
+square, away from the SRAMs, every grid point has one, so no cell there is
+more than about 14 um from a cluster. In the northern strip most grid points fall
+on SRAMs, and only the channels between SRAM pairs and the east end get
+clusters. There are 21 clusters with 231 cells and 23.0 um\ :sup:`2`, which
+is 0.6% of the standard-cell area. Outputs stay open. Each spare cell and
+tie net is dont_touch, so repair neither sizes nor removes them. There are
+no spare flops, because every flop is a scan flop on a chain, so a fix that
+needs a new register is not metal-only.
+
+The spares count in the placed and routed utilization. In the grade's
+routed layout (run 010) the standard cells and macros cover 55.99% of the L
+with the spares and 55.87% without them. The area window of the
+floorplan (cells, scan growth and macros before placement) does not see
+them, and the grade has 53.80% there.
+
 Routing
 -------
 
@@ -392,6 +448,13 @@ netlist with its chains as ``placed.v``.
      - holds ``placed.def`` and the settings to the targets of this note
    * - ``make check-flow``
      - holds the global placement to its constraints, SRAMs and supplies
+
+The 1.1 GHz grade runs the same targets in ``build/grade`` with the grade's
+settings (``flow/grade.mk``, ``flow/config_1g1.mk``): ``make grade-synth``,
+``grade-place``, ``grade-cts``, ``grade-route``, ``grade-final``,
+``grade-handoff`` and ``grade-flow-ci``. Its floorplan, pins, macro
+placement and supply grid come from the same scripts and settings as
+release 1.0's, and its outline from the same fixed H.
 
 ``check-flow`` fails on an endpoint without a constraint, on a constraint
 whose object query finds nothing, on an SRAM that is not fixed, lies off the

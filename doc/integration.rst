@@ -12,6 +12,57 @@ edit of the routed database of release 1.0. Its figures come from the ECO's
 sign-off, run 009 (``runs/009-eco1-release-1.1.rst``), and are given beside
 those of release 1.0 where they differ.
 
+Release 2.0 is the 1.1 GHz grade of release 1.1. The same RTL is built
+afresh at 909 ps in the same L, pins, SRAM placement and supply grid, with the
+same abstract. Its figures come from its sign-off, run 010
+(``runs/010-release-2.0.rst``).
+
+Choosing a grade
+----------------
+
+Both grades have the same function, ports, registers and latency in cycles,
+and fit the same slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (1.0 GHz)
+     - release 2.0 (1.1 GHz)
+   * - ``clk`` / ``axi_clk`` period
+     - 1,000 / 2,000 ps
+     - 909 / 1,818 ps
+   * - latency, I/Q input register to command output register
+     - 27 cycles, 27.0 ns
+     - 27 cycles, 24.5 ns
+   * - abstract (``memmingen_et.lef``)
+     - same file
+     - same file
+   * - power on the workload (estimate)
+     - 28.7 mW
+     - 29.6 mW
+   * - current on each rail at 0.7 V
+     - about 41 mA
+     - about 42 mA
+   * - static IR drop, VDD / VSS
+     - 7.46 / 7.25 mV
+     - 7.85 / 7.62 mV
+   * - setup at SS / hold at FF, sign-off
+     - +21.7 / +12.8 ps
+     - +19.7 / +11.6 ps
+
+A chip that runs the transmit chain's core clock at 1.0 GHz takes either
+grade. One that runs it faster, up to 1.1 GHz, or wants headroom over the
+983.04 MS/s command rate, takes release 2.0, and must then also run
+``axi_clk`` no faster than 550 MHz. Release 2.0 was timed and simulated with
+``axi_clk`` at 1,818 ps, because the testbench ties it to twice the core
+period. At 500 MHz it has more margin still. The slew limiter's loop allows
+about 1.25 GHz in the grade (run 010), and the rest of the block is set by
+logic depth at +19.7 ps.
+
+Both grades' SRAM views are typical only, and their power, drop and every
+path through an SRAM are estimates.
+
 Views
 -----
 
@@ -57,6 +108,14 @@ its reference is picked again as the one nearest the mean arrival
 for ``axi_clk``). The sign-off's [frozen] check finds the ports, pins,
 outline and supply straps unchanged and no cell of the release moved, so a
 chip floorplan built on release 1.0 takes release 1.1 as it is.
+
+The views of release 2.0 come from ``make grade-handoff`` into
+``build/grade/flow/handoff/``, and ``make signoff-2.0`` loads them. Its
+abstract is the same file as release 1.1's, byte for byte, since the outline,
+pins, SRAM placement and supply grid are the same. The sign-off's [frozen]
+check finds the ports, pins, pin order and outline of release 1.1 unchanged.
+The netlist, GDS, SPEF, Liberty and constraints are the grade's own, and the
+functional constraints time ``clk`` at 909 ps and ``axi_clk`` at 1,818 ps.
 
 The SRAMs are the kit's abstracts: their LEF carries pins and obstructions on
 M1 to M4, their Liberty is a typical view (0.7 V, 25 C) used at every corner,
@@ -157,24 +216,34 @@ shaping table, in both releases.
    * - figure
      - release 1.0
      - release 1.1 (run 009)
+     - release 2.0 (run 010)
    * - power on the workload
      - 50.3 mW
      - 28.7 mW
+     - 29.6 mW
    * - of which SRAMs
      - 44.4 mW
      - 22.9 mW
+     - 23.1 mW
    * - of which clock network
      - 1.34 mW
      - 1.24 mW
+     - 1.45 mW
    * - of which leakage
+     - 1.21 mW
      - 1.21 mW
      - 1.21 mW
    * - current on each rail at 0.7 V
      - about 72 mA
      - about 41 mA
+     - about 42 mA
    * - static IR drop, VDD / VSS
      - 7.48 / 7.28 mV
      - 7.46 / 7.25 mV
+     - 7.85 / 7.62 mV
+
+Release 2.0's power is taken at 909 ps on the same workload run, at about
+1,081 MS/s of commands (``spec.rst``, Power).
 
 The SRAMs' views charge the energy of every clock edge whether the SRAM is
 enabled or not, so the eight capture SRAMs took 21.5 mW in release 1.0 while
@@ -228,14 +297,16 @@ drives the block's own tree.
 The sign-off run finds a clock skew of 30.3 ps and the port registers within
 9.9 ps of their clock's mean arrival. In release 1.1 the skew is 33.3 ps,
 the port registers lie within 10.4 ps, and the mean arrival of ``clk`` is
-216.1 / 159.7 / 128.1 ps, while that of ``axi_clk`` stays within 0.1 ps. The
-port budgets count from that mean arrival, so the chip's tree must deliver
+216.1 / 159.7 / 128.1 ps, while that of ``axi_clk`` stays within 0.1 ps.
+Release 2.0 has its own tree: a skew of 15.5 ps, port registers within
+7.1 ps, and mean arrivals of 214.4 / 158.7 / 127.5 ps for ``clk`` and
+116.7 / 84.5 / 66.2 ps for ``axi_clk``. The port budgets count from that mean arrival, so the chip's tree must deliver
 its own launching and capturing edges at the converter and the front end
 balanced against it.
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted asynchronously.
-They must stay low for at least 16 ``clk`` cycles and 8 ``axi_clk`` cycles,
-with the clocks running, and are released synchronously inside the block by
+They must stay low for at least 16 ``clk`` cycles and 8 ``axi_clk`` cycles
+(16 ns each in release 1.1, 14.5 ns each in release 2.0), with the clocks running, and are released synchronously inside the block by
 two-flop synchronizers. Either reset may be released first, and either may be
 asserted alone. The bridge answers every access with SLVERR while the core is
 in reset, and its first request out of reset waits for the core's
@@ -300,6 +371,15 @@ These use the flow's extraction, which is the one the views ship. The
 sign-off extracts afresh and finds +21.8 ps of setup and +12.8 ps of hold.
 The views of release 1.1 give the same func figures for ``clk`` (+16.3 ps
 and +13.0 ps), and its sign-off finds +21.7 ps and +12.8 ps.
+
+The views of release 2.0 give +13.8 / +325.4 ps of setup and +13.8 /
++13.1 ps of hold in the functional mode, and its sign-off finds +19.7 ps and
++11.6 ps. So the grade ships the flow's extraction too, and was closed with
+room for the 5.9 ps by which that extraction reads setup worse than the
+sign-off's. Its worst hold at sign-off is on the input ``s_axi_wdata[18]``,
+which the flow's extraction reads 1.5 ps better. Inside the block the
+grade's hold is at least +13.5 ps at sign-off.
+
 Hold inside a block can read a few picoseconds worse in flat timing at the
 chip level than alone, which the hold margin of the ECO stage (10 ps) leaves
 room for.
@@ -330,7 +410,9 @@ Taps, fill and the SRAMs are left out.
      - 9.0%
      - 6.2%
 
-SLVT stays far under its 35% budget. Synthesis maps to LVT and SLVT only, and
+In release 2.0 the cells are 30.9% LVT, 57.2% RVT and 11.9% SLVT (8.4% of
+the cell area), over 27,747 cells with the 231 spare cells (``make
+targets``, run 010). SLVT stays far under its 35% budget in both. Synthesis maps to LVT and SLVT only, and
 the RVT cells are buffers and small gates that timing and hold repair chose
 where they had slack, which lowers leakage. Flops and clock buffers are LVT.
 
@@ -350,7 +432,13 @@ Both one-cycle loops are timed from the sign-off's own parasitics
      - +208.5 ps
      - +56.4 ps
 
-Release 1.1 gives the same four figures. Neither loop sets the clock. The
+Release 1.1 gives the same four figures. Neither loop sets the clock. In
+release 2.0, at 909 ps, the slew limiter has +107.8 ps of setup and +50.0 ps
+of hold, so it allows 801.2 ps (1.25 GHz), and the accumulator +153.9 ps and
++65.9 ps, so it allows 755.1 ps (1.32 GHz). The grade's worst path (+19.7 ps)
+runs from ``u_cordic.g_stage[0].x_q[11]`` to
+``u_cordic.g_stage[1].g_y.y_q[20]``, through the two micro-rotations of one
+CORDIC stage, and is again set by logic depth. The
 worst setup path of the block (+21.8 ps, +21.7 ps in release 1.1) runs
 inside the half-band interpolator's output adder and is set by its logic
 depth.

@@ -23,7 +23,7 @@ into a flop, and outputs come straight from one.
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.1 GHz in release 2.0)
    * - ``rst_n``
      - in
      - 1
@@ -64,7 +64,7 @@ into a flop, and outputs come straight from one.
      - in
      - 1
      -
-     - AXI4-Lite clock, 500 MHz, asynchronous to ``clk``
+     - AXI4-Lite clock, 500 MHz (550 MHz in release 2.0), asynchronous to ``clk``
    * - ``axi_rst_n``
      - in
      - 1

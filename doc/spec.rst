@@ -11,8 +11,10 @@ engine. The chip places four copies, one per transmit chain.
 
 The block is one flat ASAP7 macro, ``memmingen_et``, with a 1.0 GHz core clock
 (``clk``) and a 500 MHz AXI4-Lite clock (``axi_clk``), asynchronous to each
-other. Ports and registers are specified in ``interface.rst``. This document
-gives the arithmetic, the pipeline, the training sequence, clocks and resets,
+other. A second grade of the same function, release 2.0, runs ``clk`` at
+1.1 GHz (909 ps) and ``axi_clk`` at 550 MHz (1,818 ps) in the same outline and
+pins (see Grades below). Ports and registers are specified in
+``interface.rst``. This document gives the arithmetic, the pipeline, the training sequence, clocks and resets,
 test and the floorplan. The reference model in ``model/`` implements every
 equation below and is the bit-exact reference for the testbench.
 
@@ -173,7 +175,8 @@ Pipeline and latency
 Latency is counted from the cycle in which sample j sits in the I/Q input
 register to the cycle in which the command for its even envelope sample sits
 in the command output register. It is constant, 27 cycles, against the limit
-of 32. The odd sample's command follows one cycle later.
+of 32. That is 27.0 ns at 1.0 GHz and 24.5 ns in the 1.1 GHz grade. The odd
+sample's command follows one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +450,11 @@ against 50.3 mW for release 1.0. Both are estimates, since the SRAMs have
 typical views only. The saving is in the eight capture SRAMs, which the
 workload never enables and which no longer see a clock edge while idle.
 
+The 1.1 GHz grade has the same limit. Its sign-off (run 010,
+``runs/010-release-2.0.rst``) gives 29.6 mW, also an estimate. The bench's
+frame of samples was drawn for 1.0 GHz, so at 909 ps the workload drives about
+1,081 MS/s of commands, and the grade's power is taken at that activity.
+
 Clocks and resets
 -----------------
 
@@ -455,12 +463,15 @@ Clocks and resets
 
    * - clock
      - period
+     - period, 1.1 GHz grade
      - domain
    * - ``clk``
      - 1.0 ns
+     - 0.909 ns
      - forward path, capture, LMS, registers
    * - ``axi_clk``
      - 2.0 ns
+     - 1.818 ns
      - AXI4-Lite bridge and ``irq``
 
 The clocks are asynchronous. Every crossing goes through ``et_sync`` (two
@@ -505,6 +516,42 @@ it is in reset: ``iq_valid`` and ``sense_valid`` are ignored under the core
 reset and the AXI ready outputs are low under the AXI reset. The sense input
 register has no reset, so it keeps the last sample taken before the core
 reset.
+
+Grades
+------
+
+The function has two speed grades, built from the same RTL and testbench
+(release 1.1's, with ECO 1's patches) in the same L, pins and abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - release
+     - ``clk``
+     - ``axi_clk``
+     - latency
+     - sign-off configuration
+   * - 1.0 GHz
+     - 1.1 (ECO 1 on release 1.0)
+     - 1,000 ps
+     - 2,000 ps
+     - 27.0 ns
+     - ``signoff/memmingen_et_eco1.toml``
+   * - 1.1 GHz
+     - 2.0
+     - 909 ps
+     - 1,818 ps
+     - 24.5 ns
+     - ``signoff/memmingen_et_1g1.toml``
+
+The testbench runs ``axi_clk`` at twice the core period, so the 1.1 GHz grade
+is timed and simulated with ``axi_clk`` at 1,818 ps. The AXI4-Lite interface is
+then 10% faster than the 500 MHz of the requirements, with the same
+handshake. The minimum reset lengths stay in cycles (16 ``clk``, 8
+``axi_clk``), which is 14.5 ns for each reset in the faster grade. Only the
+register-transfer behaviour is common to both grades. Their netlists and
+layouts are separate builds.
 
 Test
 ----

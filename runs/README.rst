@@ -147,3 +147,51 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,019.6
+   * - `grade-first <grade-first.rst>`__
+     - 1.1 GHz grade, first build at 909 ps, whole sign-off of memmingen_et_1g1, only the record check missing
+     - 25.9
+     - 0.0
+     - 5.5
+     - 0
+     - 0
+     - 4,150.4
+   * - `grade-gate-drive <grade-gate-drive.rst>`__ before
+     - 1.1 GHz grade with spares, tree builder's buffers under the capture gates, flow's final report
+     - 21.6
+     - 0.0
+     - 10.7
+     - not read
+     - not read
+     - 4,123.7
+   * - `grade-gate-drive <grade-gate-drive.rst>`__ failed
+     - buffers removed, ICGx1 left on each SRAM (SRAMs 90 ps late), flow's final report
+     - 17.4
+     - 0.0
+     - 12.1
+     - not read
+     - not read
+     - not read
+   * - `grade-gate-drive <grade-gate-drive.rst>`__ after
+     - buffers removed, each capture gate an ICGx4, flow's final report
+     - 13.8
+     - 0.0
+     - 13.0
+     - 0
+     - not read
+     - 4,123.6
+   * - `010 <010-release-2.0.rst>`__ failed
+     - release 2.0: make release in a fresh clone of commit 298d986, releases 1.0 and 1.1 pass, the grade fails two faults that run only at a release
+     - 19.7
+     - 0.0
+     - 11.6
+     - 0
+     - 0
+     - 4,123.6
+   * - `010 <010-release-2.0.rst>`__
+     - release 2.0, the 1.1 GHz grade at 909 ps: make release in a fresh clone of commit 46e4d1e, SIGNOFF PASS for all three designs
+     - 19.7
+     - 0.0
+     - 11.6
+     - 0
+     - 0
+     - 4,123.6

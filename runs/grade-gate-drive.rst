@@ -17,7 +17,7 @@ register arrival, so a negative lead is a late SRAM.
      - setup SS (ps)
      - hold FF (ps)
    * - buffers from the tree builder kept
-     - -13.9 to +11.1 (first build)
+     - not read (-13.9 to +11.1 in the first build, without spares)
      - 19.3
      - +21.6
      - +10.7
