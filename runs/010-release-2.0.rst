@@ -226,7 +226,8 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of ``e403cc7`` with an empty HOME ended with ``ci: 10 passed, 0 failed``
-in 9 min 55 s. It adds the grade's bench at its own periods, its synthesis and flow through global
+in 9 min 55 s, and in a fresh clone of ``49284e6``, the README's commit for release 2.0, in
+8 min 39 s. It adds the grade's bench at its own periods, its synthesis and flow through global
 placement with the floorplan and flow checks (utilization 54.76% of the L after global placement), the
 equivalence of its placed netlist and its early sign-off.
 
