@@ -4,6 +4,7 @@ include tools/sim.mk
 include signoff/checks.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/compact.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -351,6 +352,15 @@ doc/memmingen_et.png: $(RESULTS)/final.def flow/unit_picture.tcl flow/unit_pictu
 DENSITY_DEF ?= $(RESULTS)/placed.def
 region-density:
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/region_density.tcl DENSITY_DEF=$(abspath $(DENSITY_DEF)) 2>&1 | grep -v "^\[INFO"
+
+# CONGESTION AND DENSITY MAPS
+# Global-route usage and placement density per gcell of a placed layout, as tables and pictures.
+MAP_DEF ?= $(RESULTS)/placed.def
+MAP_PREFIX ?= $(REPORTS)/map
+congestion-map:
+	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/congestion_map.tcl MAP_DEF=$(abspath $(MAP_DEF)) MAP_PREFIX=$(abspath $(MAP_PREFIX)) \
+	    > $(abspath $(MAP_PREFIX)).log 2>&1 || { tail -20 $(abspath $(MAP_PREFIX)).log; exit 1; }
+	grep -h "GRT-0096\|overflow" $(abspath $(MAP_PREFIX)).log | tail -3
 
 # ECO 1: CAPTURE SRAM CLOCK GATING
 # The released sources stay as they are. The ECO's patches are applied to a copy of the project under

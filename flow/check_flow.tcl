@@ -33,6 +33,7 @@ set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
 set height [[$block getDieArea] yMax]
+set west [expr {[[$block getDieArea] xMax] - $height}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -53,7 +54,7 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         lappend problems "outside the core"
     }
-    if {[$box xMax] > $height && [$box yMin] < $height / 2} {
+    if {[$box xMax] > $west && [$box yMin] < $height / 2} {
         lappend problems "in the notch"
     }
     foreach other $macros {

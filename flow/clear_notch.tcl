@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 # placement legalizes it with the rest.
 set margin [[$block getCoreArea] xMin]
 set height [[$block getDieArea] yMax]
-set notch_x [expr {$height - $margin}]
+set west [expr {[[$block getDieArea] xMax] - $height}]
+set notch_x [expr {$west - $margin}]
 set notch_y [expr {$height / 2 + $margin}]
 set moved 0
 foreach inst [$block getInsts] {

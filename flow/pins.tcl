@@ -3,6 +3,8 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set half [expr {$height / 2}]
+set west [expr {([[$block getDieArea] xMax] - [[$block getDieArea] yMax]) / double($dbu)}]
+set scale [expr {double([[$block getDieArea] xMax]) / (2 * [[$block getDieArea] yMax])}]
 
 # Pins reach 0.4 um into the die, which covers the layer's minimum area, and keep two tracks clear
 # of supply straps on their own layer.
@@ -87,15 +89,16 @@ place_group [get_ports {iq_*}] M4 y 0 1 [expr {0.05 * $height}] [expr {0.45 * $h
 place_group [get_ports {scan_*}] M4 y 0 1 [expr {0.55 * $height}] [expr {0.95 * $height}]
 
 # NORTH EDGE
-# AXI4-Lite over the register corner in the north-west. The core clock and reset sit over the channel
-# at x = H, above the inner corner of the L.
-place_group [get_ports {s_axi_* irq axi_clk axi_rst_n}] M5 x $height -1 [expr {0.02 * $height}] [expr {0.40 * $height}]
-place_group [get_ports {clk rst_n}] M5 x $height -1 [expr {$height - 1.0}] [expr {$height + 1.0}]
+# AXI4-Lite over the register corner in the north-west, over a stretch that scales with the box. The
+# core clock and reset sit above the inner corner of the L.
+place_group [get_ports {s_axi_* irq axi_clk axi_rst_n}] M5 x $height -1 [expr {0.02 * $height * $scale}] [expr {0.40 * $height * $scale}]
+place_group [get_ports {clk rst_n}] M5 x $height -1 [expr {$west - 1.0}] [expr {$west + 1.0}]
 
 # NOTCH EDGES
-# Command on the edge that faces east into the notch, sense on the edge that faces south.
-place_group [get_ports {cmd_*}] M4 y $height -1 [expr {0.05 * $height}] [expr {0.45 * $height}] $notch_clearance
-place_group [get_ports {sense_*}] M5 x $half 1 [expr {1.10 * $height}] [expr {1.90 * $height}] $notch_clearance
+# Command on the edge that faces east into the notch, sense on the edge that faces south, each at the
+# same place relative to the notch in every outline.
+place_group [get_ports {cmd_*}] M4 y $west -1 [expr {0.05 * $height}] [expr {0.45 * $height}] $notch_clearance
+place_group [get_ports {sense_*}] M5 x $half 1 [expr {$west + 0.10 * $height}] [expr {$west + 0.90 * $height}] $notch_clearance
 
 # Every port must have a place now, or the pin placer would pick one on its own.
 foreach bterm [$block getBTerms] {

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set height [expr {[$die yMax] / $dbu}]
+set west [expr {[$die xMax] / $dbu - $height}]
 
 # NORTH SRAM ROW
 set row_bottom $height
@@ -23,8 +24,8 @@ puts [format "north SRAM row from y = %.2f um" $row_bottom]
 # REGIONS
 # Logic cells count by their centre; taps and fill are left out.
 set regions [list \
-    "forward path" 0 0 $height $row_bottom \
-    "band at the inner corner" $height [expr {$height / 2}] [expr {2 * $height}] $row_bottom]
+    "forward path" 0 0 $west $row_bottom \
+    "band at the inner corner" $west [expr {$height / 2}] [expr {$west + $height}] $row_bottom]
 foreach {name x0 y0 x1 y1} $regions {
     set cells 0.0
     set macros 0.0

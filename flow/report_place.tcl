@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
     }
 }
 set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set l_area [expr {1.5 * $height * $height}]
+set west [expr {[[$block getDieArea] xMax] / double($dbu) - $height}]
+set l_area [expr {$west * $height + $height * $height / 2}]
 puts $report "cells $cells"
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]

@@ -82,12 +82,14 @@ foreach clock [all_clocks] {
 
 # TREE ROOTS
 # The root of a tree is where it first branches: the end of the chain of single buffers from the
-# clock port. It should lie near the L's centroid, (5H/6, 7H/12).
+# clock port. It should lie near the L's centroid, (5H/6, 7H/12) when the west arm is H wide.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set centroid_x [expr {5.0 * $height / 6}]
-set centroid_y [expr {7.0 * $height / 12}]
+set west [expr {[[$block getDieArea] xMax] / double($dbu) - $height}]
+set l_area [expr {$west * $height + $height * $height / 2}]
+set centroid_x [expr {($west * $height * $west / 2 + $height * $height / 2 * ($west + $height / 2)) / $l_area}]
+set centroid_y [expr {($west * $height * $height / 2 + $height * $height / 2 * 3 * $height / 4) / $l_area}]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set port [$block findBTerm $name]
@@ -138,7 +140,7 @@ with_output_to_variable text {
 puts $report "electrical_violations [regexp -all {VIOLATED} $text]"
 
 # AREA AND THRESHOLD VOLTAGES
-# Utilization counts cells and macros, without taps and fill, over the L's own area (1.5 H^2).
+# Utilization counts cells and macros, without taps and fill, over the L's own area.
 set cells 0
 set slvt 0
 set cell_area 0.0
@@ -156,7 +158,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set l_area [expr {1.5 * $height * $height}]
+
 puts $report "cells $cells"
 puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell_area_um2 %.1f" $cell_area]

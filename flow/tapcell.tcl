@@ -6,7 +6,8 @@ set height [$die yMax]
 # NOTCH KEEP-OUT
 # The converter sits in the notch. The die polygon already leaves it without rows. A hard placement
 # blockage and an obstruction on every routing layer also keep repair cells and wires out of it.
-set notch [list $height [$die yMin] [$die xMax] [expr {$height / 2}]]
+set west [expr {[$die xMax] - $height}]
+set notch [list $west [$die yMin] [$die xMax] [expr {$height / 2}]]
 odb::dbBlockage_create $block {*}$notch
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {
