@@ -3,22 +3,25 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # THE L
-# The die is a 2H by H box without its south-east quarter. Any other outline stops the view.
+# The die is a box H tall without its south-east notch, which is H wide and H/2 tall. The west arm
+# is W wide, with 0 < W <= H, and the inner corner stands at x = W. Any other outline stops the view.
 set box [$block getDieArea]
 set height [$box yMax]
 set width [$box xMax]
 set half [expr {$height / 2}]
-set expected [list 0 0 $height 0 $height $half $width $half $width $height 0 $height]
+set west_arm [expr {$width - $height}]
+set expected [lsort [list [list 0 0] [list $west_arm 0] [list $west_arm $half] \
+    [list $width $half] [list $width $height] [list 0 $height]]]
 set corners {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
-    lappend corners {*}$point
+    lappend corners $point
 }
-if {$width != 2 * $height || [lsort -integer $corners] ne [lsort -integer $expected]} {
-    utl::error FLW 981 "The die is not the L of a 2H by H box: $corners"
+if {$west_arm <= 0 || $west_arm > $height || [lsort $corners] ne $expected} {
+    utl::error FLW 981 "The die is not an L with an H by H/2 notch and a west arm 0 to H wide: [concat {*}$corners]"
 }
-set l_shape [list [list 0 0 $height $height] [list $height $half $width $height]]
+set l_shape [list [list 0 0 $west_arm $height] [list $west_arm $half $width $height]]
 set outline [list \
-    [list 0 0 $height 0] [list $height 0 $height $half] [list $height $half $width $half] \
+    [list 0 0 $west_arm 0] [list $west_arm 0 $west_arm $half] [list $west_arm $half $width $half] \
     [list $width $half $width $height] [list 0 $height $width $height] [list 0 0 0 $height]]
 
 # PIN ACCESS

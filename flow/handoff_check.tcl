@@ -76,23 +76,69 @@ switch $step {
             set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
             set width [$master getWidth]
             set height [$master getHeight]
+            set half [expr {$height / 2.0}]
+            set west_arm [expr {$width - $height}]
+            set l_area [expr {double($west_arm) * $height + double($height) * $height / 2}]
+
+            # THE L
+            # The overlap rectangles must lie within the box, clear of the notch and apart from each
+            # other. Their area then equals the L's only if they cover it exactly.
+            set overlap_rects {}
             set overlap_area 0
+            set outside_box 0
             set in_notch 0
             foreach obstruction [$master getObstructions] {
+                set rect [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+                lassign $rect x0 y0 x1 y1
                 set layer [$obstruction getTechLayer]
                 if {$layer ne "NULL" && [$layer getType] eq "OVERLAP"} {
-                    set overlap_area [expr {$overlap_area + double([$obstruction getDX]) * [$obstruction getDY]}]
+                    set overlap_area [expr {$overlap_area + double($x1 - $x0) * ($y1 - $y0)}]
+                    if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+                        incr outside_box
+                    }
+                    lappend overlap_rects $rect
                 }
-                if {[$obstruction xMax] > $height && [$obstruction yMin] < $height / 2} {
+                if {$x1 > $west_arm && $y0 < $half} {
                     incr in_notch
                 }
             }
+            set overlapping 0
+            for {set index 0} {$index < [llength $overlap_rects]} {incr index} {
+                lassign [lindex $overlap_rects $index] x0 y0 x1 y1
+                foreach other [lrange $overlap_rects [expr {$index + 1}] end] {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                        incr overlapping
+                    }
+                }
+            }
             if {$in_notch > 0} {
-                fail "abstract: $in_notch obstructions reach into the notch"
+                fail "abstract: $in_notch obstructions reach into the notch, east of x = [expr {double($west_arm) / $dbu}] um"
             }
-            if {![$master isBlock] || $width != 2 * $height || $overlap_area != 0.75 * $width * $height} {
-                fail "abstract: $top is not an L-shaped block of 2H by H ([$master getType], [expr {double($width) / $dbu}] by [expr {double($height) / $dbu}] um, overlap area [expr {$overlap_area / $dbu / $dbu}] um2)"
+
+            set pins_in_notch {}
+            foreach term [$master getMTerms] {
+                foreach pin [$term getMPins] {
+                    foreach shape [$pin getGeometry] {
+                        if {[$shape xMax] > $west_arm && [$shape yMin] < $half} {
+                            lappend pins_in_notch [$term getName]
+                        }
+                    }
+                }
             }
+            set pins_in_notch [lsort -unique $pins_in_notch]
+            if {[llength $pins_in_notch] > 0} {
+                fail "abstract: pins in the notch: [join [lrange $pins_in_notch 0 9] ", "]"
+            }
+
+            set summary [format "%s, %g by %g um, west arm %g um, overlap area %.4f um2 of %.4f um2" [$master getType] \
+                [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [expr {double($west_arm) / $dbu}] \
+                [expr {$overlap_area / $dbu / $dbu}] [expr {$l_area / $dbu / $dbu}]]
+            if {![$master isBlock] || $west_arm <= 0 || $west_arm > $height || $outside_box > 0 || $overlapping > 0
+                || [llength $overlap_rects] == 0 || $overlap_area != $l_area} {
+                fail "abstract: $top is not a block shaped as an L with an H by H/2 notch ($summary, $outside_box overlap rectangles outside the box, $overlapping pairs overlapping)"
+            }
+            puts "handoff-check: abstract: $summary, [llength $overlap_rects] overlap rectangles, $in_notch obstructions and [llength $pins_in_notch] pins in the notch"
 
             # SUPPLY ACCESS
             # The chip feeds the supply straps through vias from the routing layer above them, so no
