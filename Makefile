@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 FLOW_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan picture final-picture
+.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan check-floorplan-built picture final-picture
 
 # FLOW
 # The layout runs as ORFS stages. Their do- steps skip ORFS's own date checks, so this file decides
@@ -170,12 +170,16 @@ $(REPORTS)/6_final.rpt: $(RESULTS)/6_final.odb flow/report_route.tcl
 CHECK_FLOW = ( $(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/check_flow.tcl CHECK_ODB=3_3_place_gp.odb \
     > $(REPORTS)/check_flow.log 2>&1; status=$$?; grep "^check" $(REPORTS)/check_flow.log; exit $$status )
 CHECK_FLOORPLAN = ( $(FLOW_SCRIPT) SCRIPT_COMMAND='$(OPENROAD) -exit -no_init -python' \
-    SCRIPT='$(CURDIR)/flow/check_floorplan.py $(RESULTS)/placed.def $(CURDIR)/flow/config.mk' )
+    SCRIPT='$(CURDIR)/flow/check_floorplan.py $(RESULTS)/placed.def $(CURDIR)/$(FLOW_CONFIG)' )
 
 check-flow: $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_FLOW)
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(CHECK_FLOORPLAN)
+
+# The same check on the placed layout as it stands, without remaking it.
+check-floorplan-built:
 	$(CHECK_FLOORPLAN)
 
 picture: $(REPORTS)/placed.png
@@ -287,7 +291,8 @@ flow-ci: $(RESULTS)/3_3_place_gp.odb $(REPORTS)/3_3_place_gp.rpt
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG = signoff/memmingen_et.toml
-CI_STEPS = model function eco1-function flow equivalence early grade-function grade-flow grade-equivalence grade-early
+CI_STEPS = model function eco1-function flow equivalence early grade-function grade-flow grade-equivalence grade-early \
+    compact-flow compact-equivalence compact-early
 
 .PHONY: ci ci-model ci-function ci-eco1-function ci-flow ci-equivalence ci-early model-test
 .PHONY: ci-grade-function ci-grade-flow ci-grade-equivalence ci-grade-early
@@ -326,6 +331,18 @@ ci-grade-equivalence:
 
 ci-grade-early:
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/placed.def --out build/signoff/ci-grade-early
+
+# The compact derivative: its synthesis and flow through global placement with the same checks, the
+# equivalence of its placed netlist and its early sign-off.
+.PHONY: ci-compact-flow ci-compact-equivalence ci-compact-early
+ci-compact-flow:
+	$(MAKE) --no-print-directory compact-flow-ci
+
+ci-compact-equivalence:
+	$(COMPACT_MAKE) equiv-placed PLACED_NETLIST=$(COMPACT_RESULTS)/placed.v
+
+ci-compact-early:
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_RESULTS)/placed.def --out build/signoff/ci-compact-early
 
 ci:
 	@passed=0; failed=0; \

@@ -36,8 +36,10 @@ TARGETS_REPORT = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/reports/3_pla
 TARGETS_OUTLINE ?= build/flow/reports/outline.txt
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
+TARGETS_FLAGS ?=
+
 targets:
-	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --report $(TARGETS_REPORT) \
+	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --report $(TARGETS_REPORT) $(TARGETS_FLAGS) \
 	    --outline $(TARGETS_OUTLINE) --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	    --lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef
@@ -78,24 +80,27 @@ bench: $(CHECKS)/bench.f
 # miss. The sign-off command has a line of its own, so that make -n only prints it.
 #
 # make signoff signs off every released design in turn: release 1.0 (signoff-1.0), ECO 1, which
-# is release 1.1 (signoff-eco1), and the 1.1 GHz grade, which is release 2.0 (signoff-2.0). make release is the same with the sign-off command's release bars,
+# is release 1.1 (signoff-eco1), the 1.1 GHz grade, which is release 2.0 (signoff-2.0), and the compact
+# derivative, which is release 3.0 (signoff-3.0). make release is the same with the sign-off command's release bars,
 # under which no item may stand open. The flags reach the parts through the environment, because a
 # value on make's command line would go into the flow's stage keys.
-.PHONY: signoff-1.0 signoff-eco1 signoff-2.0 release-1.0 release-eco1 release-2.0
+.PHONY: signoff-1.0 signoff-eco1 signoff-2.0 signoff-3.0 release-1.0 release-eco1 release-2.0 release-3.0
 
-release release-1.0 release-eco1 release-2.0: SIGNOFF_RUN_FLAGS := --release
+release release-1.0 release-eco1 release-2.0 release-3.0: SIGNOFF_RUN_FLAGS := --release
 release: signoff
 release-1.0: signoff-1.0
 release-eco1: signoff-eco1
 release-2.0: signoff-2.0
+release-3.0: signoff-3.0
 
 signoff:
 	@status=0; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-2.0 || status=1; \
+	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-3.0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed $(ECO1_CHECKS)/signoff.failed \
-	    $(GRADE_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
+	    $(GRADE_CHECKS)/signoff.failed $(COMPACT_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
 	@echo "make signoff: every released design passed the sign-off command and every own check"
 
 signoff-1.0:
@@ -181,3 +186,48 @@ signoff-2.0:
 	done
 	@if [ -s $(GRADE_CHECKS)/signoff.failed ]; then echo "make signoff-2.0: failed:" $$(cat $(GRADE_CHECKS)/signoff.failed); exit 1; fi
 	@echo "make signoff-2.0: the sign-off command and every own check passed"
+
+# Release 3.0 is the compact derivative of release 1.1, built and signed off in its own folder like the
+# grade. Its targets check holds its own outline, and its notch pins against release 1.1's.
+COMPACT_CHECKS := build/compact/checks
+COMPACT_SIGNOFF_CONFIG = signoff/memmingen_et_compact.toml
+COMPACT_OWN_CHECKS = paths equiv-synth equiv-final four-state scan-shift targets handoff-check
+COMPACT_TARGETS_FLAGS = --outline-target compact --pins-like $(CURDIR)/build/eco1/flow/results/final.def
+
+.PHONY: $(addprefix compact-,$(COMPACT_OWN_CHECKS)) compact-check-floorplan
+
+compact-paths:
+	$(COMPACT_MAKE) paths CHECKS=$(COMPACT_CHECKS) PATHS_SIGNOFF=build/signoff/memmingen_et_compact
+
+compact-equiv-synth:
+	$(COMPACT_MAKE) equiv-synth -o $(COMPACT)/synth/memmingen_et.v
+
+compact-equiv-final:
+	$(COMPACT_MAKE) equiv-final FINAL_NETLIST=$(COMPACT_RESULTS)/6_final.v
+
+compact-four-state:
+	$(ECO1_MAKE) four-state
+
+compact-scan-shift:
+	$(ECO1_MAKE) scan-shift SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_REPORT=$(COMPACT_REPORTS)/scan_chains.txt
+
+compact-targets:
+	$(COMPACT_MAKE) targets TARGETS_DEF=$(COMPACT_RESULTS)/final.def TARGETS_REPORT=$(COMPACT_REPORTS)/6_final.rpt \
+	    TARGETS_OUTLINE=$(COMPACT_REPORTS)/outline.txt TARGETS_FLAGS='$(COMPACT_TARGETS_FLAGS)'
+
+compact-handoff-check:
+	$(COMPACT_MAKE) handoff-check-built
+
+compact-check-floorplan:
+	$(COMPACT_MAKE) check-floorplan-built
+
+signoff-3.0:
+	$(MAKE) --no-print-directory compact-final compact-handoff
+	mkdir -p $(COMPACT_CHECKS)
+	rm -f $(COMPACT_CHECKS)/signoff.failed
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) || echo "sign-off command" >> $(COMPACT_CHECKS)/signoff.failed
+	for check in $(COMPACT_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory compact-$$check || echo $$check >> $(COMPACT_CHECKS)/signoff.failed; \
+	done
+	@if [ -s $(COMPACT_CHECKS)/signoff.failed ]; then echo "make signoff-3.0: failed:" $$(cat $(COMPACT_CHECKS)/signoff.failed); exit 1; fi
+	@echo "make signoff-3.0: the sign-off command and every own check passed"
