@@ -8,9 +8,13 @@ import odb
 from openroad import Design, Tech
 
 # TARGETS
-# Utilization of cells and macros over the L, in percent. The outline is sized for the target, and
-# placement may add buffers for up to the allowance before the outline must be derived again.
-TARGET_UTILIZATION = 54.0
+# Each outline has its own H, west arm and utilization of cells and macros over the L, in percent. The
+# outline is sized for its utilization, and placement may add buffers for up to the allowance before
+# the outline must be derived again.
+OUTLINES = {
+    "release": (109.62, 109.62, 54.0),
+    "compact": (109.62, 87.588, 61.9),
+}
 UTILIZATION_ALLOWANCE = (-2.0, 8.0)
 CHAINS = 16
 CHAIN_BALANCE = 1.05          # longest over shortest chain of one clock
@@ -19,14 +23,15 @@ CHANNEL_DEPTH = 10.0          # free core in front of an SRAM's pin edge, um
 NORTH_FLUSH = 2.5             # largest gap from a capture SRAM to the north core edge, um
 NOTCH_SETBACK = 0.2           # largest gap from a pin to its notch edge, um
 
-# Port groups: patterns, edge, and the stretch of that edge as a test on the pin's position.
+# Port groups: patterns, edge, and the stretch of that edge as a test on the pin's position, with H
+# and the inner corner's x (w).
 PIN_SIDES = [
-    (("iq_*",), "west", lambda x, y, h: y < h / 2),
-    (("scan_*",), "west", lambda x, y, h: y > h / 2),
-    (("s_axi_*", "irq", "axi_clk", "axi_rst_n"), "north", lambda x, y, h: x < h),
-    (("clk", "rst_n"), "north", lambda x, y, h: abs(x - h) <= 0.05 * h),
-    (("cmd_*",), "notch_east", lambda x, y, h: y < h / 2),
-    (("sense_*",), "notch_south", lambda x, y, h: x > h),
+    (("iq_*",), "west", lambda x, y, h, w: y < h / 2),
+    (("scan_*",), "west", lambda x, y, h, w: y > h / 2),
+    (("s_axi_*", "irq", "axi_clk", "axi_rst_n"), "north", lambda x, y, h, w: x < w),
+    (("clk", "rst_n"), "north", lambda x, y, h, w: abs(x - w) <= 0.05 * h),
+    (("cmd_*",), "notch_east", lambda x, y, h, w: y < h / 2),
+    (("sense_*",), "notch_south", lambda x, y, h, w: x > w),
 ]
 
 results = []
@@ -100,18 +105,32 @@ dbu = block.getDefUnits()
 die = block.getDieArea()
 H = die.yMax()
 half = H // 2
-notch = (H, die.yMin(), die.xMax(), half)
+
+# The derivative is the only outline that sets its west arm.
+target = "compact" if os.environ.get("OUTLINE_WEST_ARM") else "release"
+target_height, target_arm, target_utilization = OUTLINES[target]
 
 # OUTLINE
-# A 2:1 box with its south-east quarter notched out, as a polygon die.
+# A box with its south-east part notched out, as a polygon die. The notch is H wide and H/2 tall,
+# and the west arm ends at the inner corner.
 points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
 if points and points[0] == points[-1]:
     points = points[:-1]
-expected = {(0, 0), (H, 0), (H, half), (2 * H, half), (2 * H, H), (0, H)}
+xs = sorted({x for x, _ in points})
+ys = sorted({y for _, y in points})
+arm = xs[1] if len(points) == 6 and len(xs) == 3 and len(ys) == 3 else round(target_arm * dbu)
+notch = (arm, die.yMin(), arm + H, half)
+expected = {(0, 0), (arm, 0), (arm, half), (arm + H, half), (arm + H, H), (0, H)}
 failures = []
-if set(points) != expected or die.xMax() != 2 * H:
-    failures.append(f"die polygon {points} is not the L of H = {H / dbu} um")
-record("outline", failures, f"H = {H / dbu:.3f} um")
+if set(points) != expected or die.xMax() != arm + H:
+    failures.append(f"die polygon {points} is not an L with a notch of H by H/2 = {H / dbu} by {half / dbu} um")
+if H != round(target_height * dbu) or arm != round(target_arm * dbu):
+    failures.append(f"H = {H / dbu:.3f} um and west arm {arm / dbu:.3f} um, the {target} target "
+                    f"{target_height:.3f} and {target_arm:.3f} um")
+setting = os.environ.get("OUTLINE_WEST_ARM")
+if setting and float(setting) != target_arm:
+    failures.append(f"OUTLINE_WEST_ARM is {setting}, the {target} target {target_arm}")
+record("outline", failures, f"H = {H / dbu:.3f} um, west arm {arm / dbu:.3f} um, {target} target")
 
 # UTILIZATION
 cell_area = 0
@@ -123,19 +142,20 @@ for inst in block.getInsts():
         macro_area += area
     elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE"):
         cell_area += area
-utilization = 100.0 * (cell_area + macro_area) / (1.5 * H * H)
-low, high = (TARGET_UTILIZATION + allowance for allowance in UTILIZATION_ALLOWANCE)
+l_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+utilization = 100.0 * (cell_area + macro_area) / l_area
+low, high = (target_utilization + allowance for allowance in UTILIZATION_ALLOWANCE)
 failures = []
 setting = float(os.environ.get("OUTLINE_UTILIZATION", "nan"))
-if setting != TARGET_UTILIZATION:
-    failures.append(f"OUTLINE_UTILIZATION is {setting}, the target {TARGET_UTILIZATION}")
+if setting != target_utilization:
+    failures.append(f"OUTLINE_UTILIZATION is {setting}, the {target} target {target_utilization}")
 if not low <= utilization <= high:
     failures.append(f"{utilization:.2f}% of the L lies outside {low}% to {high}%")
 record("utilization", failures, f"{utilization:.2f}% of the L")
 
 # KEEP-OUTS
-# Nothing in the notch: no row, cell, pin or wire, and a placement blockage and routing obstructions
-# on every routing layer over it.
+# Nothing in the notch from the inner corner eastwards: no row, cell, pin or wire, and a placement
+# blockage and routing obstructions on every routing layer over it.
 failures = []
 for row in block.getRows():
     if overlaps(row.getBBox(), *notch):
@@ -152,7 +172,9 @@ for net in block.getNets():
     for swire in net.getSWires():
         for box in swire.getWires():
             if overlaps(box, *notch):
-                failures.append(f"supply wire of {net.getName()} on {box.getTechLayer().getName()} in the notch")
+                layer = box.getTechLayer()
+                failures.append(f"supply {'wire' if layer else 'via'} of {net.getName()}"
+                                f"{' on ' + layer.getName() if layer else ''} in the notch")
     for layer, x, y in wire_points(net):
         if x is not None and notch[0] < x < notch[2] and notch[1] < y < notch[3]:
             failures.append(f"wire of {net.getName()} on {layer} in the notch")
@@ -192,22 +214,24 @@ for bterm in block.getBTerms():
         on_edge = {
             "west": box.xMin() == 0,
             "north": box.yMax() == H,
-            "notch_east": H - setback <= box.xMax() <= H and box.yMax() <= half,
-            "notch_south": half <= box.yMin() <= half + setback and box.xMin() >= H,
+            "notch_east": arm - setback <= box.xMax() <= arm and box.yMax() <= half,
+            "notch_south": half <= box.yMin() <= half + setback and box.xMin() >= arm,
         }[edge]
         if layer not in PIN_LAYERS:
             failures.append(f"{name} is on {layer}")
-        if not on_edge or not stretch(x, y, H):
+        if not on_edge or not stretch(x, y, H, arm):
             failures.append(f"{name} at ({x / dbu:.2f}, {y / dbu:.2f}) is not on its stretch of the {edge} edge")
     placed_ports += 1
 record("pin sides", failures, f"{placed_ports} ports")
 
 # MACROS
 # Every SRAM stands upright (its M4 supply bars run across the M5 straps) with its pin edge facing
-# free core. Capture SRAMs sit in back-to-back pairs flush with the north edge.
+# free core. Capture SRAMs sit flush with the north edge, each back to back with another or with its
+# back on the west or east core edge.
 failures = []
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 core = block.getCoreArea()
+site = block.getRows()[0].getSite().getWidth() if block.getRows() else 0
 for inst in macros:
     name = inst.getName()
     box = inst.getBBox()
@@ -230,8 +254,9 @@ for inst in macros:
         partners = [other for other in macros if other is not inst
                     and abs((other.getBBox().xMin() if west else other.getBBox().xMax()) - back) <= 0.1 * dbu
                     and other.getBBox().yMin() == box.yMin()]
-        if not partners:
-            failures.append(f"{name} has no SRAM back to back with it")
+        core_edge = core.xMax() if west else core.xMin()
+        if not partners and abs(back - core_edge) > site:
+            failures.append(f"{name} has no SRAM back to back with it, and its back is not on the core edge")
 record("macros", failures, f"{len(macros)} SRAMs")
 
 # SCAN CHAINS

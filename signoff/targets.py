@@ -6,22 +6,33 @@ from pathlib import Path
 
 # TARGETS OF THE REQUIREMENTS
 SLVT_LIMIT_PCT = 35.0
-UTILIZATION_PCT = 54.0
-OUTLINE_GRID_UM = 0.54           # H is a whole number of double rows
 TOP_SIGNAL_LAYER = 7             # signals on M1 to M7
 SUPPLY_LAYERS = ("M8", "M9")
 LOOPS = ("u_slew.command_q", "u_lms.accumulator_q")
 NOTCH_SETBACK_UM = 0.2           # largest gap from a pin to its notch edge
-CLOCK_PIN_REACH = 0.05           # clk and rst_n lie within this share of H from x = H
+CLOCK_PIN_REACH = 0.05           # clk and rst_n lie within this share of H from the inner corner
 
-# Port groups: patterns, edge and the stretch of that edge, as a test on the pin's centre.
+# OUTLINES
+# Each outline is the smallest L on its grid that holds the floorplan's cells and macros at its
+# utilization. The release sizes H in whole double rows with the west arm equal to H. The derivative
+# keeps H and the notch and sizes the west arm in steps of whole sites and M4 and M5 tracks counted
+# from H.
+OUTLINES = {
+    "release": {"height": 109.62, "arm": 109.62, "utilization": 54.0, "step": 0.54, "sized": "H"},
+    "compact": {"height": 109.62, "arm": 87.588, "utilization": 61.9, "step": 0.432, "sized": "the west arm"},
+}
+
+# Port groups: patterns, edge and the stretch of that edge, as a test on the pin's centre with H and
+# the inner corner's x (w).
 PIN_GROUPS = [
-    (("iq_*",), "west", lambda x, y, h: y < h / 2, "west edge, lower half"),
-    (("scan_*",), "west", lambda x, y, h: y > h / 2, "west edge, upper half"),
-    (("cmd_*",), "notch_east", lambda x, y, h: y < h / 2, "notch edge facing east"),
-    (("sense_*",), "notch_south", lambda x, y, h: x > h, "notch edge facing south"),
-    (("s_axi_*", "irq", "axi_clk", "axi_rst_n"), "north", lambda x, y, h: x < h, "north edge, west half"),
-    (("clk", "rst_n"), "north", lambda x, y, h: abs(x - h) <= CLOCK_PIN_REACH * h, "north edge, near x = H"),
+    (("iq_*",), "west", lambda x, y, h, w: y < h / 2, "west edge, lower half"),
+    (("scan_*",), "west", lambda x, y, h, w: y > h / 2, "west edge, upper half"),
+    (("cmd_*",), "notch_east", lambda x, y, h, w: y < h / 2, "notch edge facing east"),
+    (("sense_*",), "notch_south", lambda x, y, h, w: x > w, "notch edge facing south"),
+    (("s_axi_*", "irq", "axi_clk", "axi_rst_n"), "north", lambda x, y, h, w: x < w,
+     "north edge, west of the inner corner"),
+    (("clk", "rst_n"), "north", lambda x, y, h, w: abs(x - w) <= CLOCK_PIN_REACH * h,
+     "north edge, near the inner corner"),
 ]
 
 
@@ -90,19 +101,25 @@ def statements(lines):
         raise Unparsed(f"unfinished statement {' '.join(current)[:80]}")
 
 
+# The die is an L whose notch, H wide and H/2 tall, lies east of the inner corner at x = arm.
 def die_outline(sections):
     units = int(sections["UNITS"].split()[3])
-    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", sections["DIEAREA"])]
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", sections["DIEAREA"])]
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
     if len(points) != 6 or len(xs) != 3 or len(ys) != 3:
         raise Unparsed(f"DIEAREA {sections['DIEAREA'].strip()} is not an L")
     height = ys[2]
-    expected = {(0, 0), (height, 0), (height, height / 2), (2 * height, height / 2), (2 * height, height),
-                (0, height)}
-    if set(points) != expected:
-        raise Unparsed(f"DIEAREA {sections['DIEAREA'].strip()} is not the L of H = {height} um")
-    return units, height
+    arm = xs[1]
+    expected = {(0, 0), (arm, 0), (arm, ys[1]), (arm + height, ys[1]), (arm + height, height), (0, height)}
+    if set(points) != expected or 2 * ys[1] != height:
+        raise Unparsed(f"DIEAREA {sections['DIEAREA'].strip()} is not an L with a notch of H by H/2 "
+                       f"(H = {height / units} um)")
+    return units, height / units, arm / units
+
+
+def l_area(height, arm):
+    return arm * height + height * height / 2
 
 
 # CHECKS
@@ -149,14 +166,18 @@ def pin_places(sections, units):
     return pins
 
 
-def check_pins(pins, height):
+def port_groups(name):
+    bit = re.sub(r"\[\d+\]$", "", name)
+    return [group for group in PIN_GROUPS if any(fnmatch.fnmatchcase(bit, pattern) for pattern in group[0])]
+
+
+def check_pins(pins, height, arm):
     failures = []
     setback = 0.0
     for name, (use, boxes) in sorted(pins.items()):
         if use in ("POWER", "GROUND"):
             continue
-        bit = re.sub(r"\[\d+\]$", "", name)
-        groups = [group for group in PIN_GROUPS if any(fnmatch.fnmatchcase(bit, pattern) for pattern in group[0])]
+        groups = port_groups(name)
         if len(groups) != 1:
             failures.append(f"{name} belongs to {len(groups)} port groups")
             continue
@@ -164,16 +185,75 @@ def check_pins(pins, height):
         for layer, x0, y0, x1, y1 in boxes:
             x = (x0 + x1) / 2
             y = (y0 + y1) / 2
-            gap = {"west": x0, "north": height - y1, "notch_east": height - x1, "notch_south": y0 - height / 2}[edge]
-            inside = {"west": True, "north": True, "notch_east": y1 <= height / 2, "notch_south": x0 >= height}[edge]
+            gap = {"west": x0, "north": height - y1, "notch_east": arm - x1, "notch_south": y0 - height / 2}[edge]
+            inside = {"west": True, "north": True, "notch_east": y1 <= height / 2, "notch_south": x0 >= arm}[edge]
             allowed = NOTCH_SETBACK_UM if edge.startswith("notch") else 0.0
             setback = max(setback, gap)
-            if not (-1e-6 <= gap <= allowed + 1e-6 and inside and stretch(x, y, height)):
+            if not (-1e-6 <= gap <= allowed + 1e-6 and inside and stretch(x, y, height, arm)):
                 failures.append(f"{name} at ({x:.3f}, {y:.3f}) is not on the {description}")
             number = re.fullmatch(r"M(\d+)", layer)
             if not number or int(number.group(1)) > TOP_SIGNAL_LAYER:
                 failures.append(f"{name} is on {layer}")
     return failures, setback
+
+
+# PINS AGAINST A REFERENCE
+# Notch pins keep their offset from the inner corner, layer and shape, west pins their y, and every
+# edge its order of ports. The differences are in um, largest per group.
+NOTCH_GROUPS = ("cmd_*", "sense_*")
+WEST_GROUPS = ("iq_*", "scan_*")
+EDGE_AXES = {"west": 2, "north": 1, "notch_east": 2, "notch_south": 1}
+
+
+def compare_pins(pins, arm, reference, reference_arm, units):
+    failures = []
+    differences = {group: 0.0 for group in NOTCH_GROUPS + WEST_GROUPS}
+    tolerance = 0.5 / units
+    ports = {name for name, (use, _) in pins.items() if use not in ("POWER", "GROUND")}
+    reference_ports = {name for name, (use, _) in reference.items() if use not in ("POWER", "GROUND")}
+    for name in sorted(ports ^ reference_ports):
+        failures.append(f"{name} is in {'this DEF' if name in ports else 'the reference'} alone")
+
+    for name in sorted(ports & reference_ports):
+        groups = port_groups(name)
+        if len(groups) != 1:
+            continue
+        group = groups[0][0][0]
+        boxes = sorted(pins[name][1])
+        reference_boxes = sorted(reference[name][1])
+        if group in NOTCH_GROUPS:
+            boxes = [(layer, x0 - arm, y0, x1 - arm, y1) for layer, x0, y0, x1, y1 in boxes]
+            reference_boxes = [(layer, x0 - reference_arm, y0, x1 - reference_arm, y1)
+                               for layer, x0, y0, x1, y1 in reference_boxes]
+            coordinates = slice(1, 5)
+        elif group in WEST_GROUPS:
+            coordinates = slice(2, 5, 2)
+        else:
+            continue
+        if [box[0] for box in boxes] != [box[0] for box in reference_boxes]:
+            failures.append(f"{name} has shapes on {[box[0] for box in boxes]}, "
+                            f"the reference on {[box[0] for box in reference_boxes]}")
+            continue
+        difference = max(abs(value - reference_value) for box, reference_box in zip(boxes, reference_boxes)
+                         for value, reference_value in zip(box[coordinates], reference_box[coordinates]))
+        differences[group] = max(differences[group], difference)
+        if difference > tolerance:
+            failures.append(f"{name} is {difference:.3f} um off its place in the reference")
+
+    # Order along each edge
+    def order(table, names, edge):
+        on_edge = [name for name in names if len(port_groups(name)) == 1 and port_groups(name)[0][1] == edge]
+        axis = EDGE_AXES[edge]
+        return sorted(on_edge, key=lambda name: ((table[name][1][0][axis] + table[name][1][0][axis + 2]) / 2, name))
+
+    common = ports & reference_ports
+    for edge in EDGE_AXES:
+        placed = order(pins, common, edge)
+        wanted = order(reference, common, edge)
+        if placed != wanted:
+            first = next(index for index, (one, other) in enumerate(zip(placed, wanted)) if one != other)
+            failures.append(f"the {edge} edge has {placed[first]} where the reference has {wanted[first]}")
+    return failures, differences
 
 
 ROUTE_KEYWORDS = re.compile(r"-?\d+|\*|[+()]|RECT|VIRTUAL|TAPER|MASK|STYLE|TAPERRULE|SHAPE|[FN]?[NSEW]")
@@ -239,7 +319,7 @@ def read_outline(path):
             continue
         else:
             raise Unparsed(f"{path}:{number}: {line}")
-    for key in ("cell_area_um2", "scan_growth_um2", "macro_area_um2", "h_um"):
+    for key in ("cell_area_um2", "scan_growth_um2", "macro_area_um2", "h_um", "west_arm_um"):
         if key not in values:
             raise Unparsed(f"{path}: no {key}")
     return values
@@ -265,6 +345,9 @@ def main():
     parser.add_argument("--outline", required=True, help="the floorplan's outline report")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--outline-target", choices=sorted(OUTLINES), default="release",
+                        help="the outline that the die must be")
+    parser.add_argument("--pins-like", help="a DEF whose notch and west pins this DEF must keep")
     arguments = parser.parse_args()
 
     rows = []
@@ -276,7 +359,7 @@ def main():
         masters = read_lef(arguments.lef)
         tech_vias = read_tech_vias(arguments.tech_lef)
         sections = def_sections(arguments.def_path)
-        units, height = die_outline(sections)
+        units, height, arm = die_outline(sections)
         outline = read_outline(arguments.outline)
         loops = read_loops(arguments.report)
 
@@ -297,27 +380,53 @@ def main():
         record("SLVT share of standard cells", f"{slvt:.1f}% ({counts.get('SL', 0)} of {total})",
                f"at most {SLVT_LIMIT_PCT:.0f}%", slvt <= SLVT_LIMIT_PCT)
 
+        # OUTLINE
+        target = OUTLINES[arguments.outline_target]
+        record("outline of the die", f"H = {height:.3f} um, west arm {arm:.3f} um",
+               f"{arguments.outline_target}: H = {target['height']} um, west arm {target['arm']} um",
+               abs(height - target["height"]) < 0.5 / units and abs(arm - target["arm"]) < 0.5 / units)
+
         # UTILIZATION
-        # The outline is the smallest L on the grid that holds the floorplan's cells and macros at 54%.
-        if abs(outline["h_um"] - height) > 1e-3:
-            raise Unparsed(f"{arguments.outline}: H = {outline['h_um']} um, the DEF's die has H = {height} um")
+        # The outline report must be the die's own, and one step less on the grid would exceed the target.
         area = outline["cell_area_um2"] + outline["scan_growth_um2"] + outline["macro_area_um2"]
-        utilization = 100.0 * area / (1.5 * height * height)
-        smaller = 100.0 * area / (1.5 * (height - OUTLINE_GRID_UM) ** 2)
-        record("utilization over the L at the floorplan", f"{utilization:.2f}% (H = {height:.3f} um)",
-               f"{UTILIZATION_PCT:.0f}%, on a {OUTLINE_GRID_UM} um grid of H",
-               utilization <= UTILIZATION_PCT < smaller)
+        utilization = 100.0 * area / l_area(height, arm)
+        step = target["step"]
+        if target["sized"] == "H":
+            smaller = 100.0 * area / l_area(height - step, arm - step)
+        else:
+            smaller = 100.0 * area / l_area(height, arm - step)
+        reported = abs(outline["h_um"] - height) <= 1e-3 and abs(outline["west_arm_um"] - arm) <= 1e-3
+        measured = f"{utilization:.2f}% (H = {height:.3f} um, west arm {arm:.3f} um)"
+        if not reported:
+            measured = f"outline report for H = {outline['h_um']:.3f} um, west arm {outline['west_arm_um']:.3f} um"
+        record("utilization over the L at the floorplan", measured,
+               f"{target['utilization']:g}%, on a {step} um grid of {target['sized']}",
+               reported and utilization <= target["utilization"] < smaller)
         placed_area = total_area + outline["macro_area_um2"]
-        print(f"utilization over the L of this stage: {100.0 * placed_area / (1.5 * height * height):.2f}% "
+        print(f"utilization over the L of this stage: {100.0 * placed_area / l_area(height, arm):.2f}% "
               f"({total_area:.1f} um2 of standard cells, {outline['macro_area_um2']:.1f} um2 of macros)")
 
         # PINS
         pins = pin_places(sections, units)
-        failures, setback = check_pins(pins, height)
+        failures, setback = check_pins(pins, height, arm)
         signal_pins = sum(1 for use, _ in pins.values() if use not in ("POWER", "GROUND"))
         record("pins on their edges", f"{signal_pins - len({failure.split()[0] for failure in failures})} of "
                f"{signal_pins} ports, largest setback {setback:.3f} um",
                f"edges of the plan, notch setback at most {NOTCH_SETBACK_UM} um", not failures)
+
+        if arguments.pins_like:
+            reference_sections = def_sections(arguments.pins_like)
+            reference_units, _, reference_arm = die_outline(reference_sections)
+            reference = pin_places(reference_sections, reference_units)
+            reference_failures, differences = compare_pins(pins, arm, reference, reference_arm, units)
+            print(f"pins against {arguments.pins_like}, largest difference: " +
+                  ", ".join(f"{group} {difference:.3f} um" for group, difference in differences.items()) +
+                  " (notch pins from the inner corner, west pins in y)")
+            count = len(reference_failures)
+            record("pins as in the reference", f"{count} difference{'' if count == 1 else 's'}, largest offset "
+                   f"{max(differences.values()):.3f} um",
+                   "notch offsets and shapes, west y, edge order", not reference_failures)
+            failures += reference_failures
 
         # ROUTING LAYERS
         signal, supply = routing_layers(sections, tech_vias)
