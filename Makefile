@@ -377,7 +377,7 @@ MAP_PREFIX ?= $(REPORTS)/map
 congestion-map:
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/congestion_map.tcl MAP_DEF=$(abspath $(MAP_DEF)) MAP_PREFIX=$(abspath $(MAP_PREFIX)) \
 	    > $(abspath $(MAP_PREFIX)).log 2>&1 || { tail -20 $(abspath $(MAP_PREFIX)).log; exit 1; }
-	grep -h "GRT-0096\|overflow" $(abspath $(MAP_PREFIX)).log | tail -3
+	for map in routing placement; do convert $(MAP_PREFIX)_$$map.png -colors 64 -strip PNG8:$(MAP_PREFIX)_$$map.png; done
 
 # ECO 1: CAPTURE SRAM CLOCK GATING
 # The released sources stay as they are. The ECO's patches are applied to a copy of the project under

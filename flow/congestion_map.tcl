@@ -16,7 +16,7 @@ global_route -allow_congestion
 # MAPS
 # One picture of each map, then the maps per gcell as tables. A map has data only once drawn.
 foreach {map option} {routing {Heat Maps/Routing Congestion} placement {Heat Maps/Placement Density}} {
-    save_image -width 1600 \
+    save_image -width 800 \
         -display_option {Nets/Power false} \
         -display_option {Nets/Ground false} \
         -display_option {Nets/Signal false} \

@@ -106,7 +106,21 @@ name = "slvt_everywhere"
 build = "sed -i 's/_ASAP7_75t_L + /_ASAP7_75t_SL + /' build/compact/flow/results/final.def"
 command = "make compact-targets"
 says = "targets: FAIL"
-needs = ["build/compact/flow/results/final.def"]
+needs = ["build/compact/flow/results/final.def", "build/eco1/flow/results/final.def"]
+
+[[fault]]
+name = "sense_pin_off_the_notch_offset"
+build = '''perl -0pi -e 's/(- sense_data\[0\] .*?\+ FIXED \( )(\d+)/$1.($2 + 432)/se' build/compact/flow/results/final.def'''
+command = "make compact-targets"
+says = "targets: FAIL"
+needs = ["build/compact/flow/results/final.def", "build/eco1/flow/results/final.def"]
+
+[[fault]]
+name = "cell_in_the_western_notch"
+build = "sed -i '0,/+ PLACED ( [0-9]* [0-9]* ) N ;/s//+ PLACED ( 95040 20250 ) N ;/' build/compact/flow/results/placed.def"
+command = "make compact-check-floorplan"
+says = "check floorplan: FAIL"
+needs = ["build/compact/flow/results/placed.def"]
 
 [[fault]]
 name = "bvalid_without_reset"
