@@ -13,7 +13,8 @@ The block is one flat ASAP7 macro, ``memmingen_et``, with a 1.0 GHz core clock
 (``clk``) and a 500 MHz AXI4-Lite clock (``axi_clk``), asynchronous to each
 other. A second grade of the same function, release 2.0, runs ``clk`` at
 1.1 GHz (909 ps) and ``axi_clk`` at 550 MHz (1,818 ps) in the same outline and
-pins (see Grades below). Ports and registers are specified in
+pins (see Grades below). A compact derivative, release 3.0, has release 1.1's
+function at 1.0 GHz in a smaller L with the same notch (see Outlines below). Ports and registers are specified in
 ``interface.rst``. This document gives the arithmetic, the pipeline, the training sequence, clocks and resets,
 test and the floorplan. The reference model in ``model/`` implements every
 equation below and is the bit-exact reference for the testbench.
@@ -552,6 +553,50 @@ handshake. The minimum reset lengths stay in cycles (16 ``clk``, 8
 ``axi_clk``), which is 14.5 ns for each reset in the faster grade. Only the
 register-transfer behaviour is common to both grades. Their netlists and
 layouts are separate builds.
+
+Outlines
+--------
+
+The block comes in two outlines. Both are an L of height H = 109.62 um whose
+notch, H wide and H/2 tall in the south-east, holds the converter's hard
+macro. They differ only in the width W of the west arm, so the notch, the
+pins that face the converter and the inner corner's place relative to them
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - releases
+     - west arm W
+     - box
+     - L area
+     - utilization at the floorplan
+   * - full L
+     - 1.0, 1.1, 2.0
+     - 109.62 um (H)
+     - 219.24 x 109.62 um, 24,033.1 um\ :sup:`2`
+     - 18,024.8 um\ :sup:`2`
+     - 54%, the smallest H on a 0.54 um grid
+   * - compact L
+     - 3.0
+     - 87.588 um
+     - 197.208 x 109.62 um, 21,617.9 um\ :sup:`2`
+     - 15,609.7 um\ :sup:`2`
+     - 61.9%, the narrowest W on a 0.432 um grid counted from H
+
+Utilization counts standard cells, their scan growth and the SRAMs at the
+floorplan over the L's area, W x H + H\ :sup:`2`/2. Each outline is held to
+its own rule: the cells and macros fill its L to at most the utilization,
+and the next smaller L on its grid would be filled beyond it. The compact
+arm is 22.032 um narrower than H, which is 408 sites and 459 M4 and M5
+tracks, so the notch's pins stand on the same tracks relative to the inner
+corner. In the compact L the command pins keep their y on the notch's
+east-facing edge, the sense pins and ``clk`` and ``rst_n`` keep their
+distance from the inner corner, the I/Q and scan pins keep their y on the
+west edge, and the AXI4-Lite pins keep their order on the north edge over a
+stretch scaled to the box. The die area of the compact L is limited to
+21,618.0 um\ :sup:`2`.
 
 Test
 ----

@@ -47,6 +47,39 @@ memmingen_et_1g1,setup_slack_ns,0.019711
 memmingen_et_1g1,synth_cells,23139
 memmingen_et_1g1,timed_endpoints,17262
 memmingen_et_1g1,wire_length_um,237509
+memmingen_et_compact,bench_axi_capture_ram_clock_share,0.042717
+memmingen_et_compact,bench_capture_ram_clock_share,0
+memmingen_et_compact,bench_command_msps,983.04
+memmingen_et_compact,bench_datapath_capture_ram_clock_share,0
+memmingen_et_compact,bench_envelope_ram_0_clock_share,0
+memmingen_et_compact,bench_envelope_ram_1_clock_share,0
+memmingen_et_compact,bench_envelope_ram_2_clock_share,0
+memmingen_et_compact,bench_envelope_ram_3_clock_share,0
+memmingen_et_compact,bench_latency_cycles,27
+memmingen_et_compact,bench_resets_capture_ram_clock_share,0.000962
+memmingen_et_compact,bench_sense_ram_0_clock_share,0
+memmingen_et_compact,bench_sense_ram_1_clock_share,0
+memmingen_et_compact,bench_sense_ram_2_clock_share,0
+memmingen_et_compact,bench_sense_ram_3_clock_share,0
+memmingen_et_compact,bench_spacing_capture_ram_clock_share,0
+memmingen_et_compact,bench_training_capture_ram_clock_share,0.066447
+memmingen_et_compact,bench_training_cut_capture_ram_clock_share,0.054596
+memmingen_et_compact,bench_training_phase_capture_ram_clock_share,0.04392
+memmingen_et_compact,bench_watchdog_capture_ram_clock_share,0
+memmingen_et_compact,bench_workload_capture_ram_clock_share,0
+memmingen_et_compact,cell_area_um2,4041.96
+memmingen_et_compact,core_area_um2,20959.9
+memmingen_et_compact,die_area_um2,21617.9
+memmingen_et_compact,excepted_endpoints,356
+memmingen_et_compact,exceptions,18
+memmingen_et_compact,hold_slack_ns,0.012601
+memmingen_et_compact,max_delays_ns,13
+memmingen_et_compact,period_ns,1
+memmingen_et_compact,power_mw,28.518
+memmingen_et_compact,setup_slack_ns,0.04239
+memmingen_et_compact,synth_cells,22672
+memmingen_et_compact,timed_endpoints,17262
+memmingen_et_compact,wire_length_um,211049
 memmingen_et_eco1,bench_axi_capture_ram_clock_share,0.042717
 memmingen_et_eco1,bench_capture_ram_clock_share,0
 memmingen_et_eco1,bench_command_msps,983.04
