@@ -327,3 +327,18 @@ Every SRAM input keeps its 50 ps of hold with the release's margin of
 10 ps. ``make paths`` on the grade's sign-off parasitics gives at least
 +19.2 ps at FF (``u_capture.u_sense_ram[1]``, ``addr_in[4]``) and +82.8 ps
 at SS.
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative (release 3.0) has release 1.1's clocks and
+constraints, ``constraints/func.sdc`` and ``constraints/shift.sdc``, and
+the grade's clock tree settings: only the shaping table's pin is lifted,
+and each capture gate is an ICGx4 that drives its SRAM. The clock pin stands
+above the inner corner at x = 87.588 um, over ``u_env_ram[3]``, and the
+tree's root buffer sits at (76.9, 50.5) um, 15.6 um from the L's centroid.
+The flow's report at SS gives SRAM leads of -5.5 to +6.5 ps on the mean
+register arrival of 230.2 ps, and ``make paths`` gives every SRAM input at
+least +19.5 ps of hold at FF (``u_capture.u_sense_ram[2]``, ``wd_in[32]``)
+and +89.7 ps at SS. The sign-off's ``clk`` skew is 18.7 ps, against 33.3 ps
+in release 1.1.

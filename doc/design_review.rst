@@ -256,3 +256,77 @@ plan. Run 010 (``runs/010-release-2.0.rst``) is the grade's sign-off.
      - CI runs the floorplan check on the grade (``ci-grade-flow``). In run
        010 the scan shift through all 16 chains passes, with 21 clusters of
        11 cells.
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+The plan's section for the compact derivative was reviewed in the same way,
+against the requirements, the plan, the locked limits and the released
+design, with the area, routing and pin budgets and the project's own checks
+in view, before the derivative was built. The four findings below were fixed
+in the plan. Run 011 (``runs/011-release-3.0.rst``) is the derivative's
+sign-off, and ``runs/compact-trial.rst`` its trial placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The first planned box, 186.36 x 109.62 um, is 20,428.78 um\ :sup:`2`,
+       above the goal of 20,428.7 um\ :sup:`2` that was to lock it, so the
+       goals check fails on the plan's own outline. Its west arm was also
+       off the site grid.
+     - high
+     - The west arm narrows in whole steps of 0.432 um (sites and M4 and M5
+       tracks) counted from H, and the goal is taken from a box on those
+       grids.
+     - Run 011: the goals check passes with ``die_area_um2`` 21,617.9
+       against at most 21,618.0, on a box of 197.208 x 109.62 um.
+   * - C2
+     - In the 186.36 um box the rows outside the SRAM channels are about
+       4,800 um\ :sup:`2`. Release 1.1's cells would fill them to 77% placed
+       and 84% routed, and the forward path its arm to 71%.
+     - high
+     - The west arm is 87.588 um, the box 197.208 x 109.62 um, 90% of
+       release 1.1's. A trial global placement of the netlist in the new
+       outline comes first.
+     - ``runs/compact-trial.rst``: the facing row's placement leaves 6
+       overflowing gcell edges, and the west arm below the SRAM row is
+       filled to 61.9%. Run 011: the flow's global route ends with 6
+       edges over, the tightest area at 103% of what the detailed router
+       can fill, no router violation, and the arm routed at 64.3%.
+   * - C3
+     - The floorplan and targets checks hold the notch at x = H to 2H and
+       the L at 1.5 H\ :sup:`2` and 54%. On the derivative the targets check
+       stops on the die, the command and clock pins fail their stretches,
+       the utilization reads 54% against a real 62%, and the notch's western
+       22 um gets no keep-out check. CI fails at once.
+     - high
+     - Both checks take the inner corner and the L's area from the die
+       polygon, measure the notch's pins from the inner corner, cover the
+       whole notch, and hold each outline to its own utilization rule. The
+       targets check also compares the notch pins with release 1.1's DEF.
+     - CI runs the floorplan check on the derivative
+       (``ci-compact-flow``). Run 011: the targets check passes 10 of 10,
+       with every notch pin at 0.000 um from its place in release 1.1, and
+       the faults ``sense_pin_off_the_notch_offset`` (targets) and
+       ``cell_in_the_western_notch`` (floorplan check) fail them.
+   * - C4
+     - Four back-to-back pairs in the first box left 50.1 um for five gaps,
+       so the end gaps were under the 10 um of free core that a pin edge
+       needs. The macro script centres a channel on x = H and ran the last
+       SRAM past the core edge.
+     - medium
+     - At 197.208 um back-to-back pairs leave five gaps of about 12.2 um,
+       and facing pairs four channels of about 15.3 um with the outer SRAMs
+       backed onto the core edges. The choice follows the global route at
+       the channel mouths, and the row is placed from the core edges.
+     - ``runs/compact-trial.rst``: the busiest mouth is used to 79.2% on
+       average in the facing row and 88.0% in the back-to-back row, so the
+       facing row was chosen. The floorplan check accepts it in CI and in
+       run 011.

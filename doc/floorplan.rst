@@ -409,6 +409,82 @@ constraints for the views leave out ``set_driving_cell``, because the design
 above supplies the real drivers, and the timing model would count a driving
 cell into its arcs.
 
+Compact derivative
+------------------
+
+Release 3.0 is release 1.1's function in a smaller slot. It keeps H and the
+notch and narrows the west arm from 109.62 um to W = 87.588 um, a step of
+22.032 um (408 sites, 459 M4 and M5 tracks). The box is 197.208 x 109.62 um
+(21,617.9 um\ :sup:`2`, 90% of the full L) and the L is 15,609.7
+um\ :sup:`2`. The settings are in ``flow/config_compact.mk``
+(``OUTLINE_WEST_ARM``, ``OUTLINE_UTILIZATION`` and ``SRAM_ROW``), and every
+script takes the inner corner from the die, so the full L builds exactly as
+before.
+
+.. code-block:: text
+
+         x=0                  x=W=87.588                         x=W+H
+    y=H  +--AXI pins-----------clk--------------------------------+
+         |env0|ch|env1 env2|ch|env3 sns0|ch|sns1 sns2|ch|sns3|
+         |-----------------------------------------------------|
+         |                    | LMS, capture, sense regs        |
+    H/2  | I/Q   CORDIC       +----------sense pins-------------+
+         | pins  [table]      |
+         |       basis, poly, |  notch (converter), H x H/2
+         |       tree, slew   cmd pins
+    y=0  +--------------------+
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - full L (release 1.1)
+     - compact L (release 3.0)
+   * - west arm
+     - 109.62 um
+     - 87.588 um
+   * - cells, scan growth and SRAMs at the floorplan
+     - 9,657.0 um\ :sup:`2`
+     - 9,660.8 um\ :sup:`2`
+   * - utilization at the floorplan
+     - 53.58%
+     - 61.89%
+   * - SRAM row
+     - four back-to-back pairs, 20 um channels
+     - facing pairs, four channels of 15.25 to 15.30 um
+   * - logic in the west arm below the SRAM row, routed
+     - 47.8%
+     - 64.3%
+   * - logic in the band above the notch, routed
+     - 44.2%
+     - 51.4%
+
+The densities are logic cell area over the free area of each region, read
+by ``make region-density`` on the routed DEF of run 011.
+
+The utilization target is 61.9%. It is held as the release's 54% is: the
+floorplan's cells and macros fill the L to at most the target, and the arm
+one step narrower would be filled beyond it (62.08%). The targets check
+reads this on the die as its own outline target.
+
+The eight capture SRAMs take 134.0 um of the 195.0 um core. Back-to-back
+pairs would leave five gaps of about 12.2 um, and facing pairs leave four
+channels of about 15.3 um, with the outer SRAMs backed onto the core edges.
+We chose the facing row at the trial placement (``runs/compact-trial.rst``),
+where its busiest channel mouth was used to 79.2% on average against 88.0%,
+with 6 overflowing edges against 126. The row is placed from the core edges.
+The clock pin then stands over ``env_ram[3]``, and the tree's root wire
+crosses the SRAM on M5 and above. The table keeps its place at 0.35 W from
+the west edge.
+
+The pins keep their places relative to the notch. Every command and sense
+pin and ``clk`` and ``rst_n`` stand at the same offset from the inner corner
+as in release 1.1, and the I/Q and scan pins at the same y. The AXI4-Lite
+group keeps its order over x from 0.01 to 0.20 of the box width. The M5, M7
+and M9 straps are offset by the same 22.032 um, so the straps over the north
+arm stand where they did relative to the notch and the pins find the same
+free tracks.
+
 Flow and checks
 ---------------
 
@@ -456,18 +532,29 @@ settings (``flow/grade.mk``, ``flow/config_1g1.mk``): ``make grade-synth``,
 placement and supply grid come from the same scripts and settings as
 release 1.0's, and its outline from the same fixed H.
 
+The compact derivative runs the same targets in ``build/compact``
+(``flow/compact.mk``): ``make compact-synth``, ``compact-place``,
+``compact-cts``, ``compact-route``, ``compact-final``, ``compact-handoff``
+and ``compact-flow-ci``, and ``make compact-trial`` repeats its trial
+placement. ``make congestion-map`` writes the global-route usage and
+placement density of a placed DEF per gcell, as tables and pictures.
+
 ``check-flow`` fails on an endpoint without a constraint, on a constraint
 whose object query finds nothing, on an SRAM that is not fixed, lies off the
 placement grid, outside the core or in the notch, or overlaps another, and on
 a supply pin off its net or a supply grid that is not connected.
 
-``check-floorplan`` fails when the die is not the L, when the utilization
-over the L lies outside 52% to 62% (the target, with room for port buffers
-and repair), when a row, cell, pin or wire lies in the notch or the notch
+``check-floorplan`` fails when the die is not the L of its outline (the
+full L, or the compact L where the settings name a west arm), when the
+utilization over the L lies more than 2 points under or 8 points over its
+target (room for port buffers and repair), when a row, cell, pin or wire lies in the notch or the notch
 lacks its blockage and obstructions, when a port is off its stretch of edge
 or off M4 to M7, when an SRAM is turned, faces the die edge or another SRAM,
-or stands apart from its pair or from the north edge, when a chain is
+or stands apart from its pair (or, at the end of a facing row, from the
+core edge) or from the north edge, when a chain is
 missing, forks, holds flops of the wrong clock, ends on a flop fed from a
 port or the other clock, or the chains are out of balance, and when a
 signal is routed above M7 or the settings allow it. It was seen to fail on a
-placement edited to break each kind of rule (run 002).
+placement edited to break each kind of rule (run 002), and on the compact L
+with a cell in the notch's western part, an arm one step off and the compact
+placement checked against the full L's settings (run 011).

@@ -17,6 +17,11 @@ afresh at 909 ps in the same L, pins, SRAM placement and supply grid, with the
 same abstract. Its figures come from its sign-off, run 010
 (``runs/010-release-2.0.rst``).
 
+Release 3.0 is the compact derivative of release 1.1: the same RTL at
+1.0 GHz, built afresh in an L whose west arm is 87.588 um wide in place of
+109.62 um, with the same notch and the same pins facing the converter. Its
+figures come from its sign-off, run 011 (``runs/011-release-3.0.rst``).
+
 Choosing a grade
 ----------------
 
@@ -62,6 +67,53 @@ logic depth at +19.7 ps.
 
 Both grades' SRAM views are typical only, and their power, drop and every
 path through an SRAM are estimates.
+
+Choosing a slot
+---------------
+
+The full L (releases 1.0, 1.1 and 2.0) and the compact L (release 3.0) have
+the same notch, 109.62 x 54.81 um, and the same converter-facing pins
+relative to it. They differ in the west arm and so in the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full L (release 1.1)
+     - compact L (release 3.0)
+   * - box (abstract SIZE)
+     - 219.24 x 109.62 um, 24,033.1 um\ :sup:`2`
+     - 197.208 x 109.62 um, 21,617.9 um\ :sup:`2`
+   * - L (OVERLAP area)
+     - 18,024.8 um\ :sup:`2`
+     - 15,609.7 um\ :sup:`2`
+   * - inner corner of the L
+     - x = 109.62 um
+     - x = 87.588 um
+   * - ``clk`` / ``axi_clk`` period
+     - 1,000 / 2,000 ps
+     - 1,000 / 2,000 ps
+   * - power on the workload (estimate)
+     - 28.7 mW
+     - 28.5 mW
+   * - static IR drop, VDD / VSS
+     - 7.46 / 7.25 mV
+     - 11.06 / 7.06 mV
+   * - setup at SS / hold at FF, sign-off
+     - +21.7 / +12.8 ps
+     - +42.4 / +12.6 ps
+   * - M9 supply straps per rail
+     - 10
+     - 9
+
+A chip that can give each copy only the smaller box takes release 3.0. The
+converter, its nets and the notch's pins are placed as for the full L
+relative to the inner corner, so a chip floorplan moves the converter and the
+block's east edge together by 22.032 um to the west. The I/Q and scan pins
+keep their y, and the AXI4-Lite pins their order, on a stretch 0.9 times as
+long. The derivative has its own abstract, Liberty, netlist, SPEF and
+constraints. The chip-level trials of the placement section below (mirrored
+pairs, the track grid, row cut-back) were run on the full L only.
 
 Views
 -----
@@ -116,6 +168,14 @@ pins, SRAM placement and supply grid are the same. The sign-off's [frozen]
 check finds the ports, pins, pin order and outline of release 1.1 unchanged.
 The netlist, GDS, SPEF, Liberty and constraints are the grade's own, and the
 functional constraints time ``clk`` at 909 ps and ``axi_clk`` at 1,818 ps.
+
+The views of release 3.0 come from ``make compact-handoff`` into
+``build/compact/flow/handoff/``, and ``make signoff-3.0`` loads them. Its
+abstract is its own: SIZE 197.208 by 109.62, the L drawn on the OVERLAP layer
+from x = 0 to 87.588 um and over the notch from y = 54.81 um, and the same
+pin channels as release 1.1's. Its timing views were written one corner to a
+session, as the others. The sign-off's [frozen] check finds release 1.1's
+ports and their order along each edge unchanged.
 
 The SRAMs are the kit's abstracts: their LEF carries pins and obstructions on
 M1 to M4, their Liberty is a typical view (0.7 V, 25 C) used at every corner,
