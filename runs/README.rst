@@ -195,3 +195,51 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 0
      - 0
      - 4,123.6
+   * - `compact-trial <compact-trial.rst>`__ pairs
+     - compact derivative, global placement, back-to-back SRAM pairs
+     - 30.9
+     - 0.0
+     - -7.7
+     - 126
+     - not routed
+     - 3,875.8
+   * - `compact-trial <compact-trial.rst>`__ facing
+     - compact derivative, global placement, facing SRAM pairs, chosen
+     - 33.6
+     - 0.0
+     - -3.4
+     - 6
+     - not routed
+     - 3,842.3
+   * - `compact-density-and-width <compact-density-and-width.rst>`__
+     - compact derivative with PLACE_DENSITY = 0.70, flow's final report
+     - 28.9
+     - 0.0
+     - 12.4
+     - not read
+     - not read
+     - not read
+   * - `compact-density-and-width <compact-density-and-width.rst>`__
+     - compact derivative with a west arm of 83.268 um, flow's final report, not signed off
+     - 26.2
+     - 0.0
+     - 13.5
+     - not read
+     - not read
+     - not read
+   * - `011 <011-release-3.0.rst>`__ failed
+     - compact derivative, first whole sign-off of memmingen_et_compact, one fault and the record missing
+     - 42.4
+     - 0.0
+     - 12.6
+     - 6
+     - 0
+     - 4,042.0
+   * - `011 <011-release-3.0.rst>`__
+     - release 3.0, the compact derivative: make release in a fresh clone of commit 5c08886, SIGNOFF PASS for all four designs
+     - 42.4
+     - 0.0
+     - 12.6
+     - 6
+     - 0
+     - 4,042.0
