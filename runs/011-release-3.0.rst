@@ -44,6 +44,15 @@ derivative's netlist has a ``BUFx3_ASAP7_75t_SL``, so it changed nothing and the
 It now inverts whatever buffer drives that port and stops if it finds none. The record had no rows
 for the derivative, which the next run wrote with ``--record``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``c58618b``, with an empty home folder, passed its 13 steps in
+9 min 0 s. The three new steps are the derivative's flow through global placement with the flow and
+floorplan checks (``check outline: pass (H = 109.620 um, west arm 87.588 um, compact target)``,
+``check floorplan: pass``), the equivalence of its placed netlist (``Verdict: EQUIVALENT (exit 0)``)
+and its early sign-off (5 checks passed, the rest not run by design of the early mode).
+
 Figures
 -------
 
