@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 FLOW_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan check-floorplan-built picture final-picture
+.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan check-floorplan-built picture final-picture parasitics-compare
 
 # FLOW
 # The layout runs as ORFS stages. Their do- steps skip ORFS's own date checks, so this file decides
@@ -411,3 +411,27 @@ eco1-handoff: eco1-final
 
 eco1-handoff-check: eco1-final
 	$(MAKE) --no-print-directory handoff-check $(ECO1_LAYOUT)
+
+# PARASITICS COMPARISON
+# The sign-off run's database timed with its own parasitics and with the flow's extraction, path by
+# path and net by net, in each mode at the slow corner and in functional mode at the fast one.
+COMPARE_SIGNOFF ?= build/signoff/memmingen_et
+COMPARE_DIR ?= build/checks/parasitics
+COMPARE_RUNS = func:SS shift:SS func:FF
+
+parasitics-compare:
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)
+	for run in $(COMPARE_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    $(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/parasitics_compare.tcl COMPARE_CORNER=$$corner \
+	        COMPARE_SDC=$(CURDIR)/$$(case $$mode in (func) echo $(FUNC_SDC);; (*) echo constraints/$$mode.sdc;; esac) \
+	        SIGNOFF_OUT=$(abspath $(COMPARE_SIGNOFF)) FLOW_SPEF=$(RESULTS)/6_final_slow.spef \
+	        COMPARE_PREFIX=$(abspath $(COMPARE_DIR))/$${mode}_$$corner > $(COMPARE_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(COMPARE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    grep "^compare:" $(COMPARE_DIR)/$${mode}_$$corner.log; \
+	    $(PYTHON) flow/parasitics_compare.py $(COMPARE_DIR)/$${mode}_$$corner $(COMPARE_SIGNOFF)/parasitics/$$corner.spef \
+	        $(RESULTS)/6_final_slow.spef | tee $(COMPARE_DIR)/$${mode}_$$corner.txt || exit 1; \
+	done
+	$(PYTHON) flow/parasitics_compare.py --sums $(COMPARE_SIGNOFF)/parasitics/SS.spef $(RESULTS)/6_final_slow.spef \
+	    | tee $(COMPARE_DIR)/sums.txt
