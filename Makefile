@@ -164,8 +164,10 @@ $(REPORTS)/4_cts.rpt: $(RESULTS)/4_cts.odb flow/report_route.tcl
 $(REPORTS)/5_1_grt.rpt: $(RESULTS)/5_1_grt.odb flow/report_route.tcl
 	$(call ROUTE_REPORT,5_1_grt.odb,5_1_grt.sdc,global_routing)
 
-$(REPORTS)/6_final.rpt: $(RESULTS)/6_final.odb flow/report_route.tcl
-	$(call ROUTE_REPORT,6_final.odb,6_final.sdc,spef)
+# The routed design is reported with the hand-off extraction, which reads as the sign-off does. The
+# flow's own, which the ECO stage repairs on, reads hold on input ports up to 2 ps better (runs/012).
+$(REPORTS)/6_final.rpt: $(RESULTS)/6_final.odb $(WORK)/objects/handoff.spef flow/report_route.tcl
+	$(call ROUTE_REPORT,6_final.odb,6_final.sdc,extracted REPORT_SPEF=$(WORK)/objects/handoff.spef)
 
 CHECK_FLOW = ( $(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/check_flow.tcl CHECK_ODB=3_3_place_gp.odb \
     > $(REPORTS)/check_flow.log 2>&1; status=$$?; grep "^check" $(REPORTS)/check_flow.log; exit $$status )
@@ -216,9 +218,18 @@ $(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
 
-$(HANDOFF)/$(TOP)_%.spef: $(RESULTS)/6_final.odb
+# The views' parasitics are OpenROAD's extraction of the final DEF, which matches the sign-off's
+# reading, where the flow's own extraction reads more capacitance (runs/012). The kit has one set of
+# rules, so both corners' files hold the same extraction. The date is left out, so a rebuild repeats.
+$(WORK)/objects/handoff.spef: $(RESULTS)/final.def flow/handoff_extract.tcl
 	mkdir -p $(@D)
-	cp $(RESULTS)/6_final_$*.spef $@
+	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_extract.tcl VIEW_FILE=$@ > $(@:.spef=_spef.log) 2>&1 \
+	    || { tail -20 $(@:.spef=_spef.log); exit 1; }
+	sed -i 's/^\*DATE .*/*DATE ""/' $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(WORK)/objects/handoff.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(TOP).lef: $(RESULTS)/6_final.odb flow/handoff_abstract.tcl
 	mkdir -p $(@D)
@@ -230,17 +241,17 @@ $(WORK)/objects/views.sdc: $(FUNC_SDC)
 	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(WORK)/objects/views.sdc flow/handoff_liberty.tcl
+$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(HANDOFF)/$(TOP)_%.spef $(WORK)/objects/views.sdc flow/handoff_liberty.tcl
 	mkdir -p $(@D)
 	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl CORNERS=$* VIEW_SDC=$(WORK)/objects/views.sdc \
-	    VIEW_FILE=$@ > $(@:.lib=_lib.log) 2>&1 || { tail -20 $(@:.lib=_lib.log); exit 1; }
+	    VIEW_SPEF=$(HANDOFF)/$(TOP)_$*.spef VIEW_FILE=$@ > $(@:.lib=_lib.log) 2>&1 || { tail -20 $(@:.lib=_lib.log); exit 1; }
 
 $(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC)
 $(HANDOFF)/$(TOP)_shift.sdc: constraints/shift.sdc
 
-$(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb $(foreach corner,slow fast,$(HANDOFF)/$(TOP)_$(corner).spef) flow/handoff_sdc.tcl
 	mkdir -p $(@D)
-	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl VIEW_SDC=$(CURDIR)/$(call mode_sdc,$*) \
+	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl VIEW_SDC=$(CURDIR)/$(call mode_sdc,$*) VIEW_SPEF=$(HANDOFF)/$(TOP) \
 	    VIEW_FILE=$@ > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
 
 # HAND-OFF CHECK
@@ -249,11 +260,26 @@ $(HANDOFF)/$(TOP)_%.sdc: $(RESULTS)/6_final.odb flow/handoff_sdc.tcl
 # constraints. Every check runs before the target fails. HANDOFF_CHECKED, from the environment,
 # points it at another copy of the views.
 HANDOFF_CHECKED ?= $(HANDOFF)
-HANDOFF_CHECK_LOGS := $(WORK)/handoff_check
-HANDOFF_CHECK = $(FLOW_SCRIPT) NUM_CORES=4 SCRIPT=$(CURDIR)/flow/handoff_check.tcl \
+HANDOFF_CHECK_LOGS ?= $(WORK)/handoff_check
+HANDOFF_TIMING_RUNNER ?= $(FLOW_SCRIPT)
+HANDOFF_CHECK_ARGUMENTS = NUM_CORES=4 SCRIPT=$(CURDIR)/flow/handoff_check.tcl \
     HANDOFF_CHECKED=$(abspath $(HANDOFF_CHECKED)) CHECK_MODES='$(HANDOFF_MODES)'
+HANDOFF_CHECK = $(FLOW_SCRIPT) $(HANDOFF_CHECK_ARGUMENTS)
 
-.PHONY: handoff-check handoff-check-built
+.PHONY: handoff-check handoff-check-built signoff-slack-table
+
+# CORRELATION WITH SIGN-OFF
+# The views' worst setup and hold in each mode and corner may not be more than 1 ps better than the
+# sign-off's on the same layout: its run's report where that judged this final DEF, else the table
+# below, which is written from the last sign-off run of every release.
+HANDOFF_SIGNOFF = $(or $(if $(filter $(ECO1_WORK),$(WORK)),memmingen_et_eco1),$(if $(filter $(GRADE_WORK),$(WORK)),memmingen_et_1g1),$(if $(filter $(COMPACT_WORK),$(WORK)),memmingen_et_compact),memmingen_et)
+SIGNOFF_SLACK_TABLE := flow/signoff_slack.csv
+SIGNOFF_SLACK_LAYOUTS = memmingen_et:build/flow memmingen_et_eco1:build/eco1/flow memmingen_et_1g1:build/grade/flow \
+    memmingen_et_compact:build/compact/flow
+
+signoff-slack-table:
+	$(PYTHON) flow/handoff_correlation.py table --output $(SIGNOFF_SLACK_TABLE) \
+	    $(foreach layout,$(SIGNOFF_SLACK_LAYOUTS),build/signoff/$(firstword $(subst :, ,$(layout)))/report.json:$(lastword $(subst :, ,$(layout)))/results/final.def)
 
 # handoff-check-built checks the views as they stand, without remaking any of them.
 define HANDOFF_CHECK_RECIPE
@@ -268,11 +294,14 @@ define HANDOFF_CHECK_RECIPE
 	        CHECK_REFERENCE=$$reference.txt > $$reference.log 2>&1 || { status=1; tail -5 $$reference.log; }; \
 	    for corner in slow fast; do \
 	        log=$(HANDOFF_CHECK_LOGS)/$${mode}_$$corner.log; \
-	        $(HANDOFF_CHECK) CHECK_STEP=timing CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	        $(HANDOFF_TIMING_RUNNER) $(HANDOFF_CHECK_ARGUMENTS) CHECK_STEP=timing CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	            CHECK_REFERENCE=$$reference.txt > $$log 2>&1 || status=1; \
 	        grep "^handoff-check:" $$log || { status=1; tail -5 $$log; }; \
 	    done; \
 	done; \
+	$(PYTHON) flow/handoff_correlation.py check --design $(HANDOFF_SIGNOFF) --final-def $(RESULTS)/final.def \
+	    --report build/signoff/$(HANDOFF_SIGNOFF)/report.json --table $(SIGNOFF_SLACK_TABLE) \
+	    --logs $(HANDOFF_CHECK_LOGS) --modes $(HANDOFF_MODES) || status=1; \
 	if [ $$status -eq 0 ]; then echo "handoff-check: passed"; else echo "handoff-check: failed"; fi; \
 	exit $$status
 endef

@@ -52,9 +52,15 @@ $(ECO1_WORK)/results/final.gds: $(ECO1_WORK)/results/6_final.odb
 	$(ECO1_ORFS) do-gds
 	cp $(ECO1_WORK)/results/6_final.gds $@
 
-$(ECO1_WORK)/reports/6_final.rpt: $(ECO1_WORK)/results/6_final.odb flow/report_route.tcl
+$(ECO1_WORK)/objects/handoff.spef: $(ECO1_WORK)/results/final.def flow/handoff_extract.tcl
+	mkdir -p $(@D)
+	$(subst $(WORK),$(ECO1_WORK),$(OPEN_SCRIPT)) SCRIPT=$(CURDIR)/flow/handoff_extract.tcl VIEW_FILE=$@ \
+	    > $(@:.spef=_spef.log) 2>&1 || { tail -20 $(@:.spef=_spef.log); exit 1; }
+	sed -i 's/^\*DATE .*/*DATE ""/' $@
+
+$(ECO1_WORK)/reports/6_final.rpt: $(ECO1_WORK)/results/6_final.odb $(ECO1_WORK)/objects/handoff.spef flow/report_route.tcl
 	$(ECO1_SCRIPT) SCRIPT=$(CURDIR)/flow/report_route.tcl REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
-	    REPORT_PARASITICS=spef REPORT_FILE=$@ > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+	    REPORT_PARASITICS=extracted REPORT_SPEF=$(ECO1_WORK)/objects/handoff.spef REPORT_FILE=$@ > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 	cat $@
 
 eco1-final: $(ECO1_WORK)/results/final.def $(ECO1_WORK)/results/final.gds $(ECO1_WORK)/reports/6_final.rpt

@@ -367,6 +367,10 @@ switch $step {
         }
         puts [format "handoff-check: %s %s %s: %s; unmatched %d, unannotated %d, unconstrained beyond the block's own %d" \
             $mode $corner $check [join $slacks ", "] $unmatched $unannotated $new_findings]
+
+        # Both checks over every path group, for the comparison with the sign-off's figures
+        puts [format "handoff-check: %s %s worst: setup %+.2f ps, hold %+.2f ps" $mode $corner \
+            [worst_slack -max] [worst_slack -min]]
     }
 
     default {

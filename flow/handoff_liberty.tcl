@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final_$::env(CORNERS).spef
+read_spef $::env(VIEW_SPEF)
 
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)

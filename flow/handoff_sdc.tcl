@@ -5,7 +5,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+    read_spef -corner $corner $::env(VIEW_SPEF)_$corner.spef
 }
 
 set ::clock_tree_built 1

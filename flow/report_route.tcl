@@ -17,8 +17,13 @@ switch $::env(REPORT_PARASITICS) {
             read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
         }
     }
+    extracted {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(REPORT_SPEF)
+        }
+    }
     default {
-        utl::error FLW 961 "REPORT_PARASITICS is $::env(REPORT_PARASITICS), not placement, global_routing or spef."
+        utl::error FLW 961 "REPORT_PARASITICS is $::env(REPORT_PARASITICS), not placement, global_routing, spef or extracted."
     }
 }
 

@@ -157,3 +157,13 @@ says = "handoff-check: failed"
 needs = ["build/compact/flow/results/6_final.odb", "build/compact/flow/handoff/memmingen_et.v",
     "build/compact/flow/handoff/memmingen_et.gds", "build/compact/flow/handoff/memmingen_et_slow.spef",
     "build/compact/flow/handoff/memmingen_et_fast.spef"]
+
+# Every capacitance of the views' parasitics halved: they then time the block better than its sign-off.
+[[fault]]
+name = "views_with_half_the_capacitance"
+build = '''perl -pi -e '$c = 1 if /^\*CAP/; $c = 0 if /^\*(RES|END|CONN)/; s/^(\*D_NET \S+ )(\S+)/$1.($2 \/ 2)/e; s/ (\S+)$/" ".($1 \/ 2)/e if $c && !/^\*CAP/' build/compact/flow/handoff/memmingen_et_slow.spef build/compact/flow/handoff/memmingen_et_fast.spef'''
+command = "make compact-handoff-check"
+says = "handoff-check: correlation: FAIL"
+needs = ["build/compact/flow/results/6_final.odb", "build/compact/flow/results/final.def",
+    "build/compact/flow/handoff/memmingen_et.v", "build/compact/flow/handoff/memmingen_et.gds",
+    "build/compact/flow/handoff/memmingen_et_slow.spef", "build/compact/flow/handoff/memmingen_et_fast.spef"]
