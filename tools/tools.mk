@@ -97,3 +97,29 @@ equiv-final: $(EQUIV_REFERENCE)
 	$(EQUIV_JOB) --folder $$folder --netlist $(FINAL_NETLIST) --stages $(SYNTH_DIR)/stages \
 	    --ignore-cell 'TAPCELL*' --ignore-cell 'FILLER*' --ignore-cell 'DECAP*' && \
 	cd $$folder && $(EQUIV_RUN)
+
+# EXTRACTION TRIALS
+# laypnr's extraction of a routed database with each setting, summed against the sign-off's SPEF. A
+# trial is a name, extraction options with commas for spaces, and an extraction version or nothing.
+TRIAL_DESIGN ?= compact
+TRIAL_WORK = $(CURDIR)/build/$(TRIAL_DESIGN)/flow
+TRIAL_SIGNOFF = build/signoff/memmingen_et_$(TRIAL_DESIGN)
+TRIAL_DIR = build/$(TRIAL_DESIGN)/checks/extraction
+EXTRACTION_TRIALS = default:: lef_res:-lef_res: coupling_threshold:-coupling_threshold,0.1: \
+    version_e6c046fa::e6c046fa version_164eeb49::164eeb49 version_79f63564::79f63564 \
+    cc_model_1:-cc_model,1: cc_model_3:-cc_model,3: context_depth_1:-context_depth,1: exact:-exact:
+
+.PHONY: extraction-trials
+extraction-trials:
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	for trial in $(EXTRACTION_TRIALS); do \
+	    name=$$(echo "$$trial" | cut -d: -f1); arguments=$$(echo "$$trial" | cut -d: -f2 | tr , ' '); version=$$(echo "$$trial" | cut -d: -f3); \
+	    $(subst $(WORK),$(TRIAL_WORK),$(FLOW_SCRIPT)) SCRIPT=$(CURDIR)/tools/extraction_trial.tcl \
+	        TRIAL_ODB=$(TRIAL_WORK)/results/6_final.odb TRIAL_ARGS="$$arguments" TRIAL_VERSION="$$version" \
+	        TRIAL_SPEF=$(CURDIR)/$(TRIAL_DIR)/$$name.spef > $(TRIAL_DIR)/$$name.log 2>&1 \
+	        || { tail -20 $(TRIAL_DIR)/$$name.log; exit 1; }; \
+	    echo "extraction trial $$name: extract_parasitics $$arguments $${version:+(version $$version)}"; \
+	    $(PYTHON) flow/parasitics_compare.py --sums $(TRIAL_SIGNOFF)/parasitics/SS.spef $(TRIAL_DIR)/$$name.spef || exit 1; \
+	    rm $(TRIAL_DIR)/$$name.spef; \
+	done
