@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 FLOW_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan check-floorplan-built picture final-picture parasitics-compare
+.PHONY: floorplan place cts route final handoff flow-ci check-flow check-floorplan check-floorplan-built picture final-picture pin-reference parasitics-compare
 
 # FLOW
 # The layout runs as ORFS stages. Their do- steps skip ORFS's own date checks, so this file decides
@@ -183,6 +183,13 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 # The same check on the placed layout as it stands, without remaking it.
 check-floorplan-built:
 	$(CHECK_FLOORPLAN)
+
+# The pins that face the converter and the order along the west and north edges, as routed in
+# release 1.1, which the floorplan check holds every outline to.
+PIN_REFERENCE_DEF := build/eco1/flow/results/final.def
+
+pin-reference:
+	$(PYTHON) flow/pin_reference.py $(PIN_REFERENCE_DEF) flow/pin_reference.toml
 
 picture: $(REPORTS)/placed.png
 $(REPORTS)/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl

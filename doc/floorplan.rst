@@ -114,6 +114,20 @@ The core clock enters at the middle of the north edge, above the inner corner
 of the L, so the I/Q registers on the west edge and the command and sense
 registers on the notch edges are at similar reach from the root of the tree.
 
+The command and sense pins, and ``clk`` and ``rst_n``, are held to the
+places that release 1.1 was routed with, measured from the inner corner, so
+that every outline presents them alike to the converter's macro and to the
+clock root. ``make pin-reference`` runs ``flow/pin_reference.py`` on release
+1.1's routed DEF and writes ``flow/pin_reference.toml``. It holds the centre
+of each of these 32 pins as an offset from the inner corner of the L (x - w
+and y - H/2, in um), and the order of the ports along the west edge from
+south to north and along the north edge from west to east. The floorplan
+check compares every placed layout with it, the compact L included, since
+its pins keep the same offsets from its own inner corner. A pin that moves
+by one M4 or M5 track (0.048 um) fails the check, which allows 0.005 um, and
+so does any change in either order. The reference is regenerated only for an
+intended change of pins.
+
 SRAMs
 -----
 

@@ -22,6 +22,9 @@ PIN_LAYERS = ("M4", "M5", "M6", "M7")
 CHANNEL_DEPTH = 10.0          # free core in front of an SRAM's pin edge, um
 NORTH_FLUSH = 2.5             # largest gap from a capture SRAM to the north core edge, um
 NOTCH_SETBACK = 0.2           # largest gap from a pin to its notch edge, um
+PIN_REFERENCE = "flow/pin_reference.toml"
+PIN_TOLERANCE = 0.005         # pin offset from the reference, um, against a track step of 0.048 um
+FACING = ("cmd_*", "sense_*", "clk", "rst_n")
 
 # Port groups: patterns, edge, and the stretch of that edge as a test on the pin's position, with H
 # and the inner corner's x (w).
@@ -223,6 +226,53 @@ for bterm in block.getBTerms():
             failures.append(f"{name} at ({x / dbu:.2f}, {y / dbu:.2f}) is not on its stretch of the {edge} edge")
     placed_ports += 1
 record("pin sides", failures, f"{placed_ports} ports")
+
+# PIN REFERENCE
+# The pins facing the converter, and the core clock and reset, keep release 1.1's offsets from the
+# inner corner, and the west and north edges its order of ports, in every outline.
+corner = die.xMax() - H
+centres = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND") or not bterm.getBPins():
+        continue
+    box = bterm.getBBox()
+    centres[bterm.getName()] = (box, (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+facing = {name for name in centres if any(fnmatch.fnmatchcase(name, pattern) for pattern in FACING)}
+edges = {
+    "west": sorted((name for name, (box, _, _) in centres.items() if box.xMin() == 0),
+                   key=lambda name: (centres[name][2], name)),
+    "north": sorted((name for name, (box, _, _) in centres.items() if box.yMax() == H),
+                    key=lambda name: (centres[name][1], name)),
+}
+
+failures = []
+try:
+    reference = tomllib.loads((project / PIN_REFERENCE).read_text())
+except (OSError, tomllib.TOMLDecodeError) as error:
+    reference = None
+    failures.append(f"the pin reference cannot be read: {error}")
+if reference is not None:
+    wanted = reference.get("offset", {})
+    for name in sorted(facing - set(wanted)):
+        failures.append(f"{name} is not in the reference")
+    for name in sorted(set(wanted) - facing):
+        failures.append(f"{name} is in the reference but has no pin")
+    for name in sorted(facing & set(wanted)):
+        _, x, y = centres[name]
+        offset = ((x - corner) / dbu, (y - H / 2) / dbu)
+        if max(abs(value - listed) for value, listed in zip(offset, wanted[name])) >= PIN_TOLERANCE:
+            failures.append(f"{name} is at ({offset[0]:.3f}, {offset[1]:.3f}) um from the inner corner, "
+                            f"the reference at ({wanted[name][0]:.3f}, {wanted[name][1]:.3f})")
+
+    for edge, placed in edges.items():
+        listed = reference.get("order", {}).get(edge, [])
+        if placed != listed:
+            place = next((index for index, pair in enumerate(zip(placed, listed)) if pair[0] != pair[1]),
+                         min(len(placed), len(listed)))
+            failures.append(f"the {edge} edge has {placed[place] if place < len(placed) else 'no port'} at "
+                            f"place {place + 1}, the reference {listed[place] if place < len(listed) else 'none'}")
+record("pin reference", failures, f"{len(facing)} offsets from the inner corner, order of "
+       f"{len(edges['west'])} west and {len(edges['north'])} north ports")
 
 # MACROS
 # Every SRAM stands upright (its M4 supply bars run across the M5 straps) with its pin edge facing

@@ -123,6 +123,13 @@ says = "check floorplan: FAIL"
 needs = ["build/compact/flow/results/placed.def"]
 
 [[fault]]
+name = "command_pin_one_track_off"
+build = '''perl -0pi -e 's/(- cmd_data\[0\] .*?\+ FIXED \( \d+ )(\d+)/$1.($2 + 48)/se' build/compact/flow/results/placed.def'''
+command = "make compact-check-floorplan"
+says = "check floorplan: FAIL"
+needs = ["build/compact/flow/results/placed.def"]
+
+[[fault]]
 name = "bvalid_without_reset"
 build = "sed -i '/s_axi_bvalid <= 1.b0;/d' build/eco1/project/rtl/et_axi_bridge.sv"
 command = "make compact-four-state"
