@@ -5,6 +5,7 @@ include signoff/checks.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/chip_trial.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad

@@ -112,8 +112,19 @@ relative to the inner corner, so a chip floorplan moves the converter and the
 block's east edge together by 22.032 um to the west. The I/Q and scan pins
 keep their y, and the AXI4-Lite pins their order, on a stretch 0.9 times as
 long. The derivative has its own abstract, Liberty, netlist, SPEF and
-constraints. The chip-level trials of the placement section below (mirrored
-pairs, the track grid, row cut-back) were run on the full L only.
+constraints.
+
+The chip-level trials of the placement and power sections below were
+repeated on release 3.0's abstract, and on release 1.1's beside it, with
+``make chip-trial`` (``runs/compact-chip-trial.rst``). The compact L behaves
+as the full L. With an N instance above an FS instance 1.08, 3.24 or
+5.40 um apart, placement passed, the router connected all 60 command and
+sense nets to stand-in converters with no violation, and the Pad straps fed
+all 36 M9 straps (40 in the full L) with both rails connected. With either
+origin one row (0.27 um) off the track grid the router found no access point
+on the 17 M4 pins of that block. With no row cut-back the router's check
+found 2,441 shorts in that trial chip, in both releases, and none with 0.5,
+1 or 2 um.
 
 Views
 -----

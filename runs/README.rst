@@ -243,3 +243,11 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 6
      - 0
      - 4,042.0
+   * - `compact-chip-trial <compact-chip-trial.rst>`__
+     - trial chip with an N and an FS instance of release 3.0's abstract, 60 converter nets routed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 (2,441 shorts without row cut-back)
+     - not read
