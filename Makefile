@@ -116,6 +116,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.key $(RESULTS)/4_cts.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/detail_route.key $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The ECO stage repairs on the flow's own extraction, which reads about 9% more capacitance than the
+# hand-off extraction (runs/012). That reading is the more pessimistic for setup, by 4 to 8 ps, and it
+# stays so that every released database rebuilds as it was. It reads hold up to 1.8 ps better at input
+# ports, which the stage's 10 ps hold margin covers.
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.key $(RESULTS)/5_route.odb
 	$(FLOW_SCRIPT) SCRIPT=$(CURDIR)/flow/eco.tcl > $(WORK)/logs/5_4_eco.log 2>&1 \
 	    || { tail -20 $(WORK)/logs/5_4_eco.log; exit 1; }

@@ -1,7 +1,6 @@
 # HAND-OFF PARASITICS
-# OpenROAD's extraction with the kit's rules and the platform's via resistances, from the final DEF.
-# The flow's own extraction reads about 9% more capacitance on the same layout (runs/012), which the
-# ECO stage keeps, since it leaves timing the more pessimistic.
+# OpenROAD's extraction with the kit's rules and the platform's via resistances, from the final DEF,
+# which equals the sign-off's SPEF.
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
