@@ -156,8 +156,9 @@ would. None of them is committed.
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the driving-cell lines. With several corners loaded
 the fast view would carry the slow clock-to-output and hide hold misses at
-the chip level. The kit has one set of extraction rules, so both SPEF files
-hold the same extraction and serve every corner. The constraints name only
+the chip level. The SPEF is OpenROAD's extraction of the final DEF, the one
+the sign-off times (below). The kit has one set of extraction rules, so both
+SPEF files hold the same extraction and serve every corner. The constraints name only
 ports, cells and pins of the netlist, and source no file.
 
 The views of release 1.1 are written from the ECO database by
@@ -256,8 +257,10 @@ and the chip's rails do not reach it. The chip cuts its rows back at least
 0.5 um from every edge of the L, outer and notch edges alike, and keeps its
 grid's macro halo at 0 on the open sides of the notch. With no halo the first
 row's M1 and M2 rails lie on or against the block's obstruction, and the
-router's check found 1,328 shorts in a trial floorplan. With 0.5, 1 and 2 um
-it found none, with cells legalized 0.54, 1.03 and 2.05 um from the edges.
+router's check found 1,328 shorts in a first trial floorplan, whose scripts
+were not kept, and 2,441 in the trial chip of ``make chip-trial`` (run 012).
+With 0.5, 1 and 2 um it found none in either, with cells legalized 0.54, 1.03
+and 2.05 um from the edges.
 
 The four instances stand in a column, each with its converter in its own
 notch. An FS instance placed below an N one puts the two notches face to face
@@ -421,39 +424,213 @@ Timing as the chip sees it
 --------------------------
 
 ``make handoff-check`` loads the netlist, the hand-off SPEF and each mode's
-constraints in fresh sessions, as a chip's timing run of the block alone
-would, and finds no unmatched object, no unannotated net and no endpoint left
-unconstrained beyond the block's own constraints.
+constraints in fresh sessions, one corner at a time, as a chip's timing run
+of the block alone would. It finds no unmatched object, no unannotated net
+and no endpoint left unconstrained beyond the block's own constraints. It
+then compares the worst setup and hold of each mode and corner with the
+sign-off's figures for the same final DEF, and fails where the views time
+more than 1 ps better.
+
+The views' SPEF is OpenROAD's extraction of the final DEF from the kit's
+rules, with the platform's via resistances, and equals the sign-off's SPEF
+in every release. Until run 012 the views carried the flow's own extraction,
+which reads about 9% more capacitance, so they timed setup up to 7.7 ps
+worse than the sign-off and some hold figures up to 1.5 ps better. The table
+gives the views' worst slack with the flow's extraction (before) and with
+the hand-off extraction (after), beside the sign-off's, in ps (run 012).
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - setup at SS, ``clk`` / ``axi_clk``
-     - hold at FF, ``clk`` / ``axi_clk``
-   * - func
-     - +16.3 / +495.2 ps
-     - +13.0 / +15.1 ps
-   * - shift
-     - +5,688.0 / +5,595.2 ps
-     - +13.0 / +15.1 ps
+   * - release
+     - mode
+     - corner
+     - setup, before
+     - setup, after
+     - setup, sign-off
+     - hold, before
+     - hold, after
+     - hold, sign-off
+   * - 1.0
+     - func
+     - SS
+     - +16.27
+     - +21.51
+     - +21.75
+     - +36.53
+     - +36.89
+     - +36.83
+   * - 1.0
+     - func
+     - FF
+     - +412.72
+     - +412.23
+     - +412.06
+     - +12.95
+     - +12.80
+     - +12.80
+   * - 1.0
+     - shift
+     - SS
+     - +5,595.20
+     - +5,599.32
+     - +5,599.88
+     - +36.53
+     - +36.89
+     - +36.83
+   * - 1.0
+     - shift
+     - FF
+     - +5,759.94
+     - +5,761.69
+     - +5,762.05
+     - +12.95
+     - +12.80
+     - +12.80
+   * - 1.1
+     - func
+     - SS
+     - +16.26
+     - +21.51
+     - +21.75
+     - +37.54
+     - +37.66
+     - +37.66
+   * - 1.1
+     - func
+     - FF
+     - +411.47
+     - +411.83
+     - +412.04
+     - +12.95
+     - +12.80
+     - +12.80
+   * - 1.1
+     - shift
+     - SS
+     - +5,595.26
+     - +5,599.39
+     - +5,599.92
+     - +37.54
+     - +37.66
+     - +37.66
+   * - 1.1
+     - shift
+     - FF
+     - +5,759.96
+     - +5,761.72
+     - +5,762.08
+     - +12.95
+     - +12.80
+     - +12.80
+   * - 2.0
+     - func
+     - SS
+     - +13.82
+     - +18.43
+     - +19.71
+     - +36.03
+     - +36.47
+     - +36.49
+   * - 2.0
+     - func
+     - FF
+     - +323.83
+     - +325.76
+     - +327.55
+     - +13.10
+     - +11.46
+     - +11.58
+   * - 2.0
+     - shift
+     - SS
+     - +5,607.36
+     - +5,611.55
+     - +5,614.00
+     - +36.03
+     - +36.47
+     - +36.49
+   * - 2.0
+     - shift
+     - FF
+     - +5,774.32
+     - +5,776.33
+     - +5,776.26
+     - +13.10
+     - +11.46
+     - +11.58
+   * - 3.0
+     - func
+     - SS
+     - +34.71
+     - +42.02
+     - +42.39
+     - +36.40
+     - +35.35
+     - +35.37
+   * - 3.0
+     - func
+     - FF
+     - +416.19
+     - +417.17
+     - +416.44
+     - +13.62
+     - +12.46
+     - +12.60
+   * - 3.0
+     - shift
+     - SS
+     - +5,573.38
+     - +5,578.27
+     - +5,579.04
+     - +36.40
+     - +35.35
+     - +35.37
+   * - 3.0
+     - shift
+     - FF
+     - +5,748.32
+     - +5,750.38
+     - +5,750.62
+     - +13.62
+     - +12.46
+     - +12.60
 
-These use the flow's extraction, which is the one the views ship. The
-sign-off extracts afresh and finds +21.8 ps of setup and +12.8 ps of hold.
-The views of release 1.1 give the same func figures for ``clk`` (+16.3 ps
-and +13.0 ps), and its sign-off finds +21.7 ps and +12.8 ps.
+Every figure now lies within 1 ps of the sign-off's or below it. Three
+differences of more than 1 ps remain, all in release 2.0 and all
+pessimistic:
 
-The views of release 2.0 give +13.8 / +325.4 ps of setup and +13.8 /
-+13.1 ps of hold in the functional mode, and its sign-off finds +19.7 ps and
-+11.6 ps. So the grade ships the flow's extraction too, and was closed with
-room for the 5.9 ps by which that extraction reads setup worse than the
-sign-off's. Its worst hold at sign-off is on the input ``s_axi_wdata[18]``,
-which the flow's extraction reads 1.5 ps better. Inside the block the
-grade's hold is at least +13.5 ps at sign-off.
+- func setup at SS (-1.3 ps) and at FF (-1.8 ps). Timed with OpenSTA, the
+  same views give the sign-off's setup at SS exactly, so the difference lies
+  in the delay calculation of the timer that runs the check. A chip's own
+  timer may read the views either way by about that much.
+- shift setup at SS (-2.5 ps), on the input ``s_axi_wstrb[3]``. The
+  sign-off picks the register that a port budget counts from in each
+  corner's session (``u_axi_bridge.watchdog_q[1]`` at SS), while one set of
+  hand-off constraints serves both corners and takes the register nearest
+  the mean arrival over both (``u_axi_bridge.s_axi_rdata[11]``). One
+  constraints file for each corner would remove this, and was not made.
+
+The flow's own extraction also read hold on input ports 1.5 to 5.6 ps better
+than the sign-off in release 2.0. The input port nets carry about 19% more
+capacitance in it, which delays the data while the capture clock barely
+moves (``s_axi_wdata[29]`` of release 3.0: +14.36 ps against +12.60 ps).
+The routed design's final report (``6_final.rpt``) now reads the hand-off
+extraction and gives the sign-off's hold. The ECO stage still repairs on
+the flow's extraction, which is the more pessimistic reading for setup. It
+stays, so that the released databases rebuild as they were, and its 10 ps
+hold margin covers what it reads too well at the inputs.
 
 Hold inside a block can read a few picoseconds worse in flat timing at the
 chip level than alone, which the hold margin of the ECO stage (10 ps) leaves
 room for.
+
+A chip that times the views of the shift mode with OpenSTA and the kit's
+unchanged flop Liberty should note that OpenSTA passes no clock edge through
+a clock gate whose enable or test input is held at 1, which leaves the
+registers behind the gates untimed there. In run 012 OpenSTA read the shift
+setup of release 2.0's views 41 ps better that way. The sign-off and the
+check time those registers.
 
 Vt mix and loop slack
 ---------------------

@@ -243,6 +243,14 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 6
      - 0
      - 4,042.0
+   * - `012 <012-handoff-revision.rst>`__
+     - hand-off revision, no layout change: make release in a fresh clone of commit eb3cd09, SIGNOFF PASS for all four designs, release 3.0's figures shown
+     - 42.4
+     - 0.0
+     - 12.6
+     - 6
+     - 0
+     - 4,042.0
    * - `compact-chip-trial <compact-chip-trial.rst>`__
      - trial chip with an N and an FS instance of release 3.0's abstract, 60 converter nets routed
      - not timed
