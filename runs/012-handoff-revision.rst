@@ -299,6 +299,10 @@ above, read against that run's own reports, and each release's SPEF equals the o
 session. ``make signoff-slack-table`` on the run's reports wrote ``flow/signoff_slack.csv`` byte for
 byte as committed. The sign-off figures are those of run 011, so ``runs/signoff.csv`` is unchanged.
 
+CI passes in a fresh clone of commit ``c8061c7`` with an empty home folder: ``ci: 13 passed, 0
+failed`` in 10 min 3 s. The floorplan check printed ``check pin reference: pass (32 offsets from the
+inner corner, order of 66 west and 125 north ports)`` for the full L, the grade and the compact L.
+
 Not run
 -------
 
