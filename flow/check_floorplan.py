@@ -1,5 +1,7 @@
 import fnmatch
+import math
 import os
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -8,13 +10,8 @@ import odb
 from openroad import Design, Tech
 
 # TARGETS
-# Each outline has its own H, west arm and utilization of cells and macros over the L, in percent. The
-# outline is sized for its utilization, and placement may add buffers for up to the allowance before
-# the outline must be derived again.
-OUTLINES = {
-    "release": (109.62, 109.62, 54.0),
-    "compact": (109.62, 87.588, 61.9),
-}
+# The outline is sized for its utilization of cells and macros over the L, and placement may add
+# buffers for up to the allowance (percent) before the outline must be derived again.
 UTILIZATION_ALLOWANCE = (-2.0, 8.0)
 CHAINS = 16
 CHAIN_BALANCE = 1.05          # longest over shortest chain of one clock
@@ -52,6 +49,14 @@ def record(name, failures, detail=""):
 
 def overlaps(box, x1, y1, x2, y2):
     return box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
+
+
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if math.isfinite(value) and value > 0 else None
 
 
 def driver_of(net):
@@ -96,6 +101,34 @@ def_path, config_path = arguments
 project = Path(config_path).resolve().parent.parent
 limits = tomllib.loads((project / "signoff" / "memmingen_et.limits.toml").read_text())
 
+# OUTLINE TARGET
+# Named by the flow's configuration. Its grid step and sized dimension serve the targets check only,
+# and are read here so that an incomplete target fails in both checks.
+unread = []
+
+
+def target_setting(name, parse, kind):
+    text = os.environ.get(name, "").strip()
+    value = parse(text) if text else None
+    if not text:
+        unread.append(f"{name} is not set")
+    elif value is None:
+        unread.append(f"{name} is '{text}', not {kind}")
+    return value
+
+
+target = target_setting("CHECK_OUTLINE", lambda text: text if re.fullmatch(r"[a-z][a-z0-9_]*", text) else None,
+                        "a name")
+target_height = target_setting("CHECK_OUTLINE_HEIGHT", number, "a length in um")
+target_arm = target_setting("CHECK_OUTLINE_WEST_ARM", number, "a length in um")
+target_utilization = target_setting("CHECK_OUTLINE_UTILIZATION", number, "a percentage")
+target_setting("CHECK_OUTLINE_STEP", number, "a length in um")
+target_setting("CHECK_OUTLINE_SIZED", lambda text: text if text in ("height", "west_arm") else None,
+               "height or west_arm")
+if unread:
+    print(f"check floorplan: FAIL (no outline target: {', '.join(unread)})")
+    sys.exit(1)
+
 tech = Tech()
 tech.readLef(os.environ["TECH_LEF"])
 tech.readLef(os.environ["SC_LEF"])
@@ -108,10 +141,6 @@ dbu = block.getDefUnits()
 die = block.getDieArea()
 H = die.yMax()
 half = H // 2
-
-# The derivative is the only outline that sets its west arm.
-target = "compact" if os.environ.get("OUTLINE_WEST_ARM") else "release"
-target_height, target_arm, target_utilization = OUTLINES[target]
 
 # OUTLINE
 # A box with its south-east part notched out, as a polygon die. The notch is H wide and H/2 tall,
@@ -130,9 +159,16 @@ if set(points) != expected or die.xMax() != arm + H:
 if H != round(target_height * dbu) or arm != round(target_arm * dbu):
     failures.append(f"H = {H / dbu:.3f} um and west arm {arm / dbu:.3f} um, the {target} target "
                     f"{target_height:.3f} and {target_arm:.3f} um")
-setting = os.environ.get("OUTLINE_WEST_ARM")
-if setting and float(setting) != target_arm:
-    failures.append(f"OUTLINE_WEST_ARM is {setting}, the {target} target {target_arm}")
+
+# The flow makes the west arm equal to H when OUTLINE_WEST_ARM is not set.
+height_setting = os.environ.get("OUTLINE_HEIGHT", "").strip()
+arm_setting = os.environ.get("OUTLINE_WEST_ARM", "").strip()
+if number(height_setting) != target_height:
+    failures.append(f"OUTLINE_HEIGHT is {height_setting or 'not set'}, the {target} target {target_height}")
+if arm_setting and number(arm_setting) != target_arm:
+    failures.append(f"OUTLINE_WEST_ARM is {arm_setting}, the {target} target {target_arm}")
+if not arm_setting and target_arm != target_height:
+    failures.append(f"OUTLINE_WEST_ARM is not set, so the west arm is H, the {target} target {target_arm}")
 record("outline", failures, f"H = {H / dbu:.3f} um, west arm {arm / dbu:.3f} um, {target} target")
 
 # UTILIZATION
@@ -149,9 +185,9 @@ l_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[
 utilization = 100.0 * (cell_area + macro_area) / l_area
 low, high = (target_utilization + allowance for allowance in UTILIZATION_ALLOWANCE)
 failures = []
-setting = float(os.environ.get("OUTLINE_UTILIZATION", "nan"))
-if setting != target_utilization:
-    failures.append(f"OUTLINE_UTILIZATION is {setting}, the {target} target {target_utilization}")
+setting = os.environ.get("OUTLINE_UTILIZATION", "").strip()
+if number(setting) != target_utilization:
+    failures.append(f"OUTLINE_UTILIZATION is {setting or 'not set'}, the {target} target {target_utilization}")
 if not low <= utilization <= high:
     failures.append(f"{utilization:.2f}% of the L lies outside {low}% to {high}%")
 record("utilization", failures, f"{utilization:.2f}% of the L")

@@ -95,3 +95,13 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
 # REPORTS
 # The two one-cycle loops, whose slack every run reports
 export LOOP_REGISTERS = u_slew.command_q u_lms.accumulator_q
+
+# OUTLINE TARGET
+# The floorplan and targets checks hold the die and the floorplan settings to it. The release sizes
+# H in whole double rows and keeps the west arm equal to H.
+export CHECK_OUTLINE             = release
+export CHECK_OUTLINE_HEIGHT      = 109.62
+export CHECK_OUTLINE_WEST_ARM    = 109.62
+export CHECK_OUTLINE_UTILIZATION = 54
+export CHECK_OUTLINE_STEP        = 0.54
+export CHECK_OUTLINE_SIZED       = height

@@ -25,3 +25,12 @@ export SPARE_TIE_CELL        = TIELOx1_ASAP7_75t_L
 export SPARE_MIX             = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
                                NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
                                AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+
+# OUTLINE TARGET
+# The west arm is sized in steps of 0.432 um counted from H.
+export CHECK_OUTLINE             = compact
+export CHECK_OUTLINE_HEIGHT      = 109.62
+export CHECK_OUTLINE_WEST_ARM    = 87.588
+export CHECK_OUTLINE_UTILIZATION = 61.9
+export CHECK_OUTLINE_STEP        = 0.432
+export CHECK_OUTLINE_SIZED       = west_arm

@@ -34,13 +34,14 @@ TARGETS_STAGE ?= final
 TARGETS_DEF = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/results/placed.def,build/flow/results/final.def)
 TARGETS_REPORT = $(if $(filter placed,$(TARGETS_STAGE)),build/flow/reports/3_place.rpt,build/flow/reports/6_final.rpt)
 TARGETS_OUTLINE ?= build/flow/reports/outline.txt
+TARGETS_CONFIG ?= flow/config.mk
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 TARGETS_FLAGS ?=
 
 targets:
 	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --report $(TARGETS_REPORT) $(TARGETS_FLAGS) \
-	    --outline $(TARGETS_OUTLINE) --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	    --config $(TARGETS_CONFIG) --outline $(TARGETS_OUTLINE) --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	    --lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef
 
@@ -171,7 +172,7 @@ grade-scan-shift:
 
 grade-targets:
 	$(GRADE_MAKE) targets TARGETS_DEF=$(GRADE_RESULTS)/final.def TARGETS_REPORT=$(GRADE_REPORTS)/6_final.rpt \
-	    TARGETS_OUTLINE=$(GRADE_REPORTS)/outline.txt
+	    TARGETS_OUTLINE=$(GRADE_REPORTS)/outline.txt TARGETS_CONFIG=flow/config_1g1.mk
 
 grade-handoff-check:
 	$(GRADE_MAKE) handoff-check-built
@@ -192,7 +193,7 @@ signoff-2.0:
 COMPACT_CHECKS := build/compact/checks
 COMPACT_SIGNOFF_CONFIG = signoff/memmingen_et_compact.toml
 COMPACT_OWN_CHECKS = paths equiv-synth equiv-final four-state scan-shift targets handoff-check
-COMPACT_TARGETS_FLAGS = --outline-target compact --pins-like $(CURDIR)/build/eco1/flow/results/final.def
+COMPACT_TARGETS_FLAGS = --pins-like $(CURDIR)/build/eco1/flow/results/final.def
 
 .PHONY: $(addprefix compact-,$(COMPACT_OWN_CHECKS)) compact-check-floorplan
 
@@ -213,7 +214,8 @@ compact-scan-shift:
 
 compact-targets:
 	$(COMPACT_MAKE) targets TARGETS_DEF=$(COMPACT_RESULTS)/final.def TARGETS_REPORT=$(COMPACT_REPORTS)/6_final.rpt \
-	    TARGETS_OUTLINE=$(COMPACT_REPORTS)/outline.txt TARGETS_FLAGS='$(COMPACT_TARGETS_FLAGS)'
+	    TARGETS_OUTLINE=$(COMPACT_REPORTS)/outline.txt TARGETS_CONFIG=flow/config_compact.mk \
+	    TARGETS_FLAGS='$(COMPACT_TARGETS_FLAGS)'
 
 compact-handoff-check:
 	$(COMPACT_MAKE) handoff-check-built

@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from pathlib import Path
@@ -12,15 +13,14 @@ LOOPS = ("u_slew.command_q", "u_lms.accumulator_q")
 NOTCH_SETBACK_UM = 0.2           # largest gap from a pin to its notch edge
 CLOCK_PIN_REACH = 0.05           # clk and rst_n lie within this share of H from the inner corner
 
-# OUTLINES
-# Each outline is the smallest L on its grid that holds the floorplan's cells and macros at its
-# utilization. The release sizes H in whole double rows with the west arm equal to H. The derivative
-# keeps H and the notch and sizes the west arm in steps of whole sites and M4 and M5 tracks counted
-# from H.
-OUTLINES = {
-    "release": {"height": 109.62, "arm": 109.62, "utilization": 54.0, "step": 0.54, "sized": "H"},
-    "compact": {"height": 109.62, "arm": 87.588, "utilization": 61.9, "step": 0.432, "sized": "the west arm"},
-}
+# OUTLINE TARGET
+# Each flow configuration names its outline, the smallest L on its grid that holds the floorplan's
+# cells and macros at its utilization. The release sizes H in whole double rows with the west arm
+# equal to H. A derivative keeps H and the notch and sizes the west arm in steps of whole sites and
+# M4 and M5 tracks counted from H.
+SIZED = {"height": "H", "west_arm": "the west arm"}
+INCLUDE = re.compile(r"include \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)")
+ASSIGNMENT = re.compile(r"(?:override\s+)?(?:export\s+)?([A-Za-z_]\w*)\s*(:?=|\?=|\+=|=)\s*(.*)")
 
 # Port groups: patterns, edge and the stretch of that edge, as a test on the pin's centre with H and
 # the inner corner's x (w).
@@ -38,6 +38,67 @@ PIN_GROUPS = [
 
 class Unparsed(Exception):
     pass
+
+
+# Assignments of a flow configuration and of the files it includes from its own folder, the later
+# winning, as make reads them.
+def read_config(path, values=None, depth=0):
+    values = {} if values is None else values
+    if depth > 8:
+        raise Unparsed(f"{path}: includes nested more than 8 deep")
+    logical = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if logical and logical[-1][1].endswith("\\"):
+            logical[-1] = (logical[-1][0], logical[-1][1][:-1] + " " + line.strip())
+        else:
+            logical.append((number, line.strip()))
+    for number, line in logical:
+        if not line or line.startswith("#"):
+            continue
+        include = INCLUDE.fullmatch(line)
+        assignment = ASSIGNMENT.fullmatch(line)
+        if include:
+            read_config(Path(path).parent / include.group(1), values, depth + 1)
+        elif assignment:
+            name, operator, value = assignment.groups()
+            value = re.sub(r"\s*#.*$", "", value).strip()
+            if operator == "+=":
+                values[name] = f"{values.get(name, '')} {value}".strip()
+            elif operator != "?=" or name not in values:
+                values[name] = value
+        else:
+            raise Unparsed(f"{path}:{number}: {line}")
+    return values
+
+
+def outline_target(path):
+    values = read_config(path)
+
+    def setting(name, parse, kind):
+        text = values.get(name, "")
+        if not text:
+            raise Unparsed(f"{path}: no {name}")
+        value = parse(text)
+        if value is None:
+            raise Unparsed(f"{path}: {name} is '{text}', not {kind}")
+        return value
+
+    def length(text):
+        try:
+            value = float(text)
+        except ValueError:
+            return None
+        return value if math.isfinite(value) and value > 0 else None
+
+    return {
+        "name": setting("CHECK_OUTLINE", lambda text: text if re.fullmatch(r"[a-z][a-z0-9_]*", text) else None,
+                        "a name"),
+        "height": setting("CHECK_OUTLINE_HEIGHT", length, "a length in um"),
+        "arm": setting("CHECK_OUTLINE_WEST_ARM", length, "a length in um"),
+        "utilization": setting("CHECK_OUTLINE_UTILIZATION", length, "a percentage"),
+        "step": setting("CHECK_OUTLINE_STEP", length, "a length in um"),
+        "sized": setting("CHECK_OUTLINE_SIZED", lambda text: text if text in SIZED else None, "height or west_arm"),
+    }
 
 
 # LEF
@@ -345,8 +406,7 @@ def main():
     parser.add_argument("--outline", required=True, help="the floorplan's outline report")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-    parser.add_argument("--outline-target", choices=sorted(OUTLINES), default="release",
-                        help="the outline that the die must be")
+    parser.add_argument("--config", required=True, help="the flow configuration that names the outline target")
     parser.add_argument("--pins-like", help="a DEF whose notch and west pins this DEF must keep")
     arguments = parser.parse_args()
 
@@ -356,6 +416,7 @@ def main():
         rows.append((item, measured, limit, "PASS" if passed else "FAIL"))
 
     try:
+        target = outline_target(arguments.config)
         masters = read_lef(arguments.lef)
         tech_vias = read_tech_vias(arguments.tech_lef)
         sections = def_sections(arguments.def_path)
@@ -381,9 +442,8 @@ def main():
                f"at most {SLVT_LIMIT_PCT:.0f}%", slvt <= SLVT_LIMIT_PCT)
 
         # OUTLINE
-        target = OUTLINES[arguments.outline_target]
         record("outline of the die", f"H = {height:.3f} um, west arm {arm:.3f} um",
-               f"{arguments.outline_target}: H = {target['height']} um, west arm {target['arm']} um",
+               f"{target['name']}: H = {target['height']} um, west arm {target['arm']} um",
                abs(height - target["height"]) < 0.5 / units and abs(arm - target["arm"]) < 0.5 / units)
 
         # UTILIZATION
@@ -391,7 +451,7 @@ def main():
         area = outline["cell_area_um2"] + outline["scan_growth_um2"] + outline["macro_area_um2"]
         utilization = 100.0 * area / l_area(height, arm)
         step = target["step"]
-        if target["sized"] == "H":
+        if target["sized"] == "height":
             smaller = 100.0 * area / l_area(height - step, arm - step)
         else:
             smaller = 100.0 * area / l_area(height, arm - step)
@@ -400,7 +460,7 @@ def main():
         if not reported:
             measured = f"outline report for H = {outline['h_um']:.3f} um, west arm {outline['west_arm_um']:.3f} um"
         record("utilization over the L at the floorplan", measured,
-               f"{target['utilization']:g}%, on a {step} um grid of {target['sized']}",
+               f"{target['utilization']:g}%, on a {step} um grid of {SIZED[target['sized']]}",
                reported and utilization <= target["utilization"] < smaller)
         placed_area = total_area + outline["macro_area_um2"]
         print(f"utilization over the L of this stage: {100.0 * placed_area / l_area(height, arm):.2f}% "
