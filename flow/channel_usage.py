@@ -62,3 +62,17 @@ for x0, x1 in gaps:
     mouth = usage(x0 - MOUTH_REACH, row_bottom - MOUTH_DEPTH, x1 + MOUTH_REACH, row_bottom)
     inside = usage(x0, row_bottom, x1, row_top)
     print(f"{x0:7.2f}-{x1:7.2f}   {x1 - x0:5.2f}   {mouth[0]:6.1f} / {mouth[1]:5.1f}        {inside[0]:6.1f} / {inside[1]:5.1f}")
+
+# INNER CORNER
+# The band between the notch and the SRAM row, within a channel mouth's depth of the inner corner on
+# either side.
+die = re.search(r"^DIEAREA (.*);", text, re.M)
+die_points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
+if len(die_points) != 6:
+    sys.exit(f"channel_usage.py: the die has {len(die_points)} points, not the six of an L")
+die_height = max(y for _, y in die_points)
+inner_x = sorted({x for x, _ in die_points})[1]
+half = die_height / 2
+corner = usage(inner_x - MOUTH_DEPTH, half, inner_x + MOUTH_DEPTH, row_bottom)
+print(f"inner corner at x = {inner_x:.3f} um, band {inner_x - MOUTH_DEPTH:.2f}-{inner_x + MOUTH_DEPTH:.2f} um, "
+      f"y {half:.2f}-{row_bottom:.2f} um: max / mean {corner[0]:.1f} / {corner[1]:.1f}%")

@@ -88,6 +88,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export ECO_ROUNDS       = 2
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 10
+# The layout tool's own extraction, which releases 1.0 to 3.0 were repaired on
+export ECO_EXTRACTION   = flow
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl

@@ -5,21 +5,61 @@ set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# EXTRACTION
+# ECO_EXTRACTION = flow keeps the layout tool's own extraction. With openroad, the routed design goes
+# out as DEF to OpenROAD's extraction, the hand-off views' and the sign-off's reading, which has about
+# 9% less capacitance (runs/012). The kit has one set of rules, so both corners read the same file.
+set ::handoff_extract [file join [file dirname [file normalize [info script]]] handoff_extract.tcl]
+
 proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    foreach corner {slow fast} {
-        set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    set extraction [expr {[info exists ::env(ECO_EXTRACTION)] ? $::env(ECO_EXTRACTION) : "flow"}]
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    if {$extraction eq "openroad"} {
+        set def $::env(RESULTS_DIR)/5_4_eco_extract.def
+        write_def $def
+        set ::env(EXTRACT_DEF) $def
+        set ::env(VIEW_FILE) $spef
+        exec openroad -exit -no_init $::handoff_extract >& $::env(LOG_DIR)/5_4_eco_extract.log
+    } elseif {$extraction eq "flow"} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $spef
+    } else {
+        utl::error FLW 972 "ECO_EXTRACTION is $extraction, not flow or openroad."
+    }
+    foreach corner {slow fast} {
         read_spef -corner $corner $spef
+    }
+}
+
+# CONSTANT PORTS
+# The timer gives no slew to a net that case analysis holds constant, so the scan enable's tree goes
+# unchecked in functional mode while the sign-off still holds its slew to the limit. The ports that
+# ECO_CASE_LIFTED_PORTS names, each held at 0 by the constraints, are freed while slew, load and
+# fanout are counted and repaired.
+set ::case_lifted [expr {[info exists ::env(ECO_CASE_LIFTED_PORTS)] ? $::env(ECO_CASE_LIFTED_PORTS) : ""}]
+
+proc lift_case {} {
+    foreach port $::case_lifted {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+proc hold_case {} {
+    foreach port $::case_lifted {
+        set_case_analysis 0 [get_ports $port]
     }
 }
 
 # Setup at the slow corner, hold at the fast one, and the count of slew, load and fanout misses.
 proc misses {} {
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    lift_case
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
-    list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [regexp -all {VIOLATED} $text]
+    hold_case
+    list $setup $hold [regexp -all {VIOLATED} $text]
 }
 
 # Instances and the pins of every net, to find what a repair touched.
@@ -53,7 +93,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     remove_fillers
     global_route -start_incremental
+    lift_case
     repair_design
+    hold_case
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -1,13 +1,17 @@
 # HAND-OFF PARASITICS
-# OpenROAD's extraction with the kit's rules and the platform's via resistances, from the final DEF,
-# which equals the sign-off's SPEF.
+# OpenROAD's extraction with the kit's rules and the platform's via resistances, from the final DEF
+# or the one that EXTRACT_DEF names, which equals the sign-off's SPEF.
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
-read_def $::env(RESULTS_DIR)/final.def
+if {[info exists ::env(EXTRACT_DEF)]} {
+    read_def $::env(EXTRACT_DEF)
+} else {
+    read_def $::env(RESULTS_DIR)/final.def
+}
 
 # set_layer_rc -via sets each cut layer's resistance, which the extraction reads.
 source $::env(PLATFORM_DIR)/setRC.tcl

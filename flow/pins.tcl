@@ -7,9 +7,11 @@ set west [expr {([[$block getDieArea] xMax] - [[$block getDieArea] yMax]) / doub
 set scale [expr {double([[$block getDieArea] xMax]) / (2 * [[$block getDieArea] yMax])}]
 
 # Pins reach 0.4 um into the die, which covers the layer's minimum area, and keep two tracks clear
-# of supply straps on their own layer.
+# of supply straps on their own layer that come within 10 um of the edge. The core's straps end 1.08 um
+# inside it, those over the SRAM row up to 5.3 um.
 set pin_length 0.4
 set strap_clearance 2
+set strap_reach 10.0
 
 # The router takes the notch of a polygon die as an obstruction and marks a pin that touches it, so
 # pins on the two notch edges stand back from them by more than the end-of-line keep-out.
@@ -19,13 +21,16 @@ set notch_clearance 0.1
 # line at x (axis y) or at y (axis x), inward is the sign towards the inside of the die, and the
 # pins stand back from the edge by setback.
 proc place_group {ports layer_name axis edge inward low high {setback 0}} {
-    upvar block block tech tech dbu dbu pin_length pin_length strap_clearance strap_clearance
+    upvar block block tech tech dbu dbu pin_length pin_length strap_clearance strap_clearance strap_reach strap_reach
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set pitch [$layer getPitch]
     set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
 
-    # supply straps on the same layer
+    # Supply straps on the same layer that come within strap_reach of the edge. A short strap further
+    # in, which the grid leaves beside an SRAM's halo, takes no track.
+    set clearance [expr {$strap_clearance * $pitch}]
+    set band [lsort -integer [list [expr {round($edge * $dbu)}] [expr {round(($edge + $inward * $strap_reach) * $dbu)}]]]
     set blocked {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
@@ -36,7 +41,10 @@ proc place_group {ports layer_name axis edge inward low high {setback 0}} {
                 if {[$box getTechLayer] ne $layer} {
                     continue
                 }
-                set clearance [expr {$strap_clearance * $pitch}]
+                set reach [expr {$axis eq "x" ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+                if {[lindex $reach 1] < [lindex $band 0] || [lindex $reach 0] > [lindex $band 1]} {
+                    continue
+                }
                 if {$axis eq "x"} {
                     lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
                 } else {

@@ -14,9 +14,14 @@ set west [expr {[$die xMax] / $dbu - $height}]
 
 # NORTH SRAM ROW
 set row_bottom $height
+set row_top 0.0
+set spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match u_capture* [$inst getName]]} {
-        set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin] / $dbu)}]
+        set box [$inst getBBox]
+        set row_bottom [expr {min($row_bottom, [$box yMin] / $dbu)}]
+        set row_top [expr {max($row_top, [$box yMax] / $dbu)}]
+        lappend spans [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
     }
 }
 puts [format "north SRAM row from y = %.2f um" $row_bottom]
@@ -26,6 +31,16 @@ puts [format "north SRAM row from y = %.2f um" $row_bottom]
 set regions [list \
     "forward path" 0 0 $west $row_bottom \
     "band at the inner corner" $west [expr {$height / 2}] [expr {$west + $height}] $row_bottom]
+
+# Each gap between neighbouring capture SRAMs of the row, at least 1 um wide, is a channel.
+set east_of_previous ""
+foreach span [lsort -real -index 0 $spans] {
+    lassign $span x0 x1
+    if {$east_of_previous ne "" && $x0 - $east_of_previous >= 1.0} {
+        lappend regions [format "channel %.2f-%.2f" $east_of_previous $x0] $east_of_previous $row_bottom $x0 $row_top
+    }
+    set east_of_previous $x1
+}
 foreach {name x0 y0 x1 y1} $regions {
     set cells 0.0
     set macros 0.0
