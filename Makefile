@@ -5,6 +5,7 @@ include signoff/checks.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/dense.mk
 include flow/chip_trial.mk
 
 PYTHON ?= python3
@@ -284,10 +285,10 @@ HANDOFF_CHECK = $(FLOW_SCRIPT) $(HANDOFF_CHECK_ARGUMENTS)
 # The views' worst setup and hold in each mode and corner may not be more than 1 ps better than the
 # sign-off's on the same layout: its run's report where that judged this final DEF, else the table
 # below, which is written from the last sign-off run of every release.
-HANDOFF_SIGNOFF = $(or $(if $(filter $(ECO1_WORK),$(WORK)),memmingen_et_eco1),$(if $(filter $(GRADE_WORK),$(WORK)),memmingen_et_1g1),$(if $(filter $(COMPACT_WORK),$(WORK)),memmingen_et_compact),memmingen_et)
+HANDOFF_SIGNOFF = $(or $(if $(filter $(ECO1_WORK),$(WORK)),memmingen_et_eco1),$(if $(filter $(GRADE_WORK),$(WORK)),memmingen_et_1g1),$(if $(filter $(COMPACT_WORK),$(WORK)),memmingen_et_compact),$(if $(filter $(DENSE_WORK),$(WORK)),memmingen_et_dense),memmingen_et)
 SIGNOFF_SLACK_TABLE := flow/signoff_slack.csv
 SIGNOFF_SLACK_LAYOUTS = memmingen_et:build/flow memmingen_et_eco1:build/eco1/flow memmingen_et_1g1:build/grade/flow \
-    memmingen_et_compact:build/compact/flow
+    memmingen_et_compact:build/compact/flow memmingen_et_dense:build/dense/flow
 
 signoff-slack-table:
 	$(PYTHON) flow/handoff_correlation.py table --output $(SIGNOFF_SLACK_TABLE) \
@@ -333,7 +334,7 @@ flow-ci: $(RESULTS)/3_3_place_gp.odb $(REPORTS)/3_3_place_gp.rpt
 # Every step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG = signoff/memmingen_et.toml
 CI_STEPS = model function eco1-function flow equivalence early grade-function grade-flow grade-equivalence grade-early \
-    compact-flow compact-equivalence compact-early
+    compact-flow compact-equivalence compact-early dense-flow dense-equivalence dense-early
 
 .PHONY: ci ci-model ci-function ci-eco1-function ci-flow ci-equivalence ci-early model-test
 .PHONY: ci-grade-function ci-grade-flow ci-grade-equivalence ci-grade-early
@@ -384,6 +385,17 @@ ci-compact-equivalence:
 
 ci-compact-early:
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_RESULTS)/placed.def --out build/signoff/ci-compact-early
+
+# The dense derivative, in the same way.
+.PHONY: ci-dense-flow ci-dense-equivalence ci-dense-early
+ci-dense-flow:
+	$(MAKE) --no-print-directory dense-flow-ci
+
+ci-dense-equivalence:
+	$(DENSE_MAKE) equiv-placed PLACED_NETLIST=$(DENSE_RESULTS)/placed.v
+
+ci-dense-early:
+	signoff run $(DENSE_SIGNOFF_CONFIG) --early $(DENSE_RESULTS)/placed.def --out build/signoff/ci-dense-early
 
 ci:
 	@passed=0; failed=0; \

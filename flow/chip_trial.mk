@@ -4,6 +4,7 @@
 CHIP_TRIAL_VIEWS ?= compact
 CHIP_TRIAL_HANDOFF_compact := $(CURDIR)/build/compact/flow/handoff
 CHIP_TRIAL_HANDOFF_full := $(CURDIR)/build/eco1/flow/handoff
+CHIP_TRIAL_HANDOFF_dense := $(CURDIR)/build/dense/flow/handoff
 CHIP_TRIAL := $(CURDIR)/build/chip_trial
 CHIP_TRIAL_RUNS = $(CHIP_TRIAL)/$(CHIP_TRIAL_VIEWS)
 CHIP_TRIALS = pair:3.24:0.5:0:0:PASS \
@@ -47,4 +48,11 @@ $(CHIP_TRIAL)/compact/pair.png:
 	$(MAKE) --no-print-directory chip-trial CHIP_TRIAL_VIEWS=compact
 
 runs/compact-chip-trial.png: $(CHIP_TRIAL)/compact/pair.png
+	cp $< $@
+
+# And that of release 4.0.
+$(CHIP_TRIAL)/dense/pair.png:
+	$(MAKE) --no-print-directory chip-trial CHIP_TRIAL_VIEWS=dense
+
+runs/dense-chip-trial.png: $(CHIP_TRIAL)/dense/pair.png
 	cp $< $@

@@ -82,17 +82,20 @@ bench: $(CHECKS)/bench.f
 #
 # make signoff signs off every released design in turn: release 1.0 (signoff-1.0), ECO 1, which
 # is release 1.1 (signoff-eco1), the 1.1 GHz grade, which is release 2.0 (signoff-2.0), and the compact
-# derivative, which is release 3.0 (signoff-3.0). make release is the same with the sign-off command's release bars,
+# derivative, which is release 3.0 (signoff-3.0), and the dense derivative, which is release 4.0
+# (signoff-4.0). make release is the same with the sign-off command's release bars,
 # under which no item may stand open. The flags reach the parts through the environment, because a
 # value on make's command line would go into the flow's stage keys.
-.PHONY: signoff-1.0 signoff-eco1 signoff-2.0 signoff-3.0 release-1.0 release-eco1 release-2.0 release-3.0
+.PHONY: signoff-1.0 signoff-eco1 signoff-2.0 signoff-3.0 signoff-4.0
+.PHONY: release-1.0 release-eco1 release-2.0 release-3.0 release-4.0
 
-release release-1.0 release-eco1 release-2.0 release-3.0: SIGNOFF_RUN_FLAGS := --release
+release release-1.0 release-eco1 release-2.0 release-3.0 release-4.0: SIGNOFF_RUN_FLAGS := --release
 release: signoff
 release-1.0: signoff-1.0
 release-eco1: signoff-eco1
 release-2.0: signoff-2.0
 release-3.0: signoff-3.0
+release-4.0: signoff-4.0
 
 signoff:
 	@status=0; \
@@ -100,8 +103,9 @@ signoff:
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-2.0 || status=1; \
 	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-3.0 || status=1; \
+	SIGNOFF_RUN_FLAGS='$(SIGNOFF_RUN_FLAGS)' $(MAKE) --no-print-directory signoff-4.0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:" $$(cat $(CHECKS)/signoff.failed $(ECO1_CHECKS)/signoff.failed \
-	    $(GRADE_CHECKS)/signoff.failed $(COMPACT_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
+	    $(GRADE_CHECKS)/signoff.failed $(COMPACT_CHECKS)/signoff.failed $(DENSE_CHECKS)/signoff.failed 2>/dev/null); exit 1; fi
 	@echo "make signoff: every released design passed the sign-off command and every own check"
 
 signoff-1.0:
@@ -233,3 +237,49 @@ signoff-3.0:
 	done
 	@if [ -s $(COMPACT_CHECKS)/signoff.failed ]; then echo "make signoff-3.0: failed:" $$(cat $(COMPACT_CHECKS)/signoff.failed); exit 1; fi
 	@echo "make signoff-3.0: the sign-off command and every own check passed"
+
+# Release 4.0 is the dense derivative, release 3.0 with a narrower west arm, built and signed off in its
+# own folder in the same way. Its targets check holds its own outline, and its notch pins against
+# release 1.1's.
+DENSE_CHECKS := build/dense/checks
+DENSE_SIGNOFF_CONFIG = signoff/memmingen_et_dense.toml
+DENSE_OWN_CHECKS = paths equiv-synth equiv-final four-state scan-shift targets handoff-check
+
+.PHONY: $(addprefix dense-,$(DENSE_OWN_CHECKS)) dense-check-floorplan
+
+dense-paths:
+	$(DENSE_MAKE) paths CHECKS=$(DENSE_CHECKS) PATHS_SIGNOFF=build/signoff/memmingen_et_dense
+
+dense-equiv-synth:
+	$(DENSE_MAKE) equiv-synth -o $(DENSE)/synth/memmingen_et.v
+
+dense-equiv-final:
+	$(DENSE_MAKE) equiv-final FINAL_NETLIST=$(DENSE_RESULTS)/6_final.v
+
+dense-four-state:
+	$(ECO1_MAKE) four-state
+
+dense-scan-shift:
+	$(ECO1_MAKE) scan-shift SCAN_NETLIST=$(DENSE_RESULTS)/6_final.v SCAN_REPORT=$(DENSE_REPORTS)/scan_chains.txt
+
+dense-targets:
+	$(DENSE_MAKE) targets TARGETS_DEF=$(DENSE_RESULTS)/final.def TARGETS_REPORT=$(DENSE_REPORTS)/6_final.rpt \
+	    TARGETS_OUTLINE=$(DENSE_REPORTS)/outline.txt TARGETS_CONFIG=flow/config_dense.mk \
+	    TARGETS_FLAGS='$(COMPACT_TARGETS_FLAGS)'
+
+dense-handoff-check:
+	$(DENSE_MAKE) handoff-check-built
+
+dense-check-floorplan:
+	$(DENSE_MAKE) check-floorplan-built
+
+signoff-4.0:
+	$(MAKE) --no-print-directory dense-final dense-handoff
+	mkdir -p $(DENSE_CHECKS)
+	rm -f $(DENSE_CHECKS)/signoff.failed
+	signoff run $(DENSE_SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) || echo "sign-off command" >> $(DENSE_CHECKS)/signoff.failed
+	for check in $(DENSE_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory dense-$$check || echo $$check >> $(DENSE_CHECKS)/signoff.failed; \
+	done
+	@if [ -s $(DENSE_CHECKS)/signoff.failed ]; then echo "make signoff-4.0: failed:" $$(cat $(DENSE_CHECKS)/signoff.failed); exit 1; fi
+	@echo "make signoff-4.0: the sign-off command and every own check passed"
