@@ -7,6 +7,7 @@ include flow/grade.mk
 include flow/compact.mk
 include flow/dense.mk
 include flow/chip_trial.mk
+include flow/analysis.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -24,6 +25,7 @@ FLOW_CONFIG_INCLUDES :=
 FUNC_SDC := constraints/func.sdc
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 GLOBAL_PLACE_EXTRA_SCRIPTS :=
+PARASITICS_FILES :=
 RESULTS := $(WORK)/results
 REPORTS := $(WORK)/reports
 STAMPS := $(WORK)/stamps
@@ -68,7 +70,7 @@ $(STAMPS)/import.key: $(SYNTH_NETLIST) FORCE
 
 $(STAMPS)/floorplan.key: $(STAMPS)/import.key FORCE
 	@$(STAMP) $@ $(STAMP_CONFIG) --only $(FLOORPLAN_VARS) \
-	    -- $< flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
+	    -- $< flow/rc.tcl $(PARASITICS_FILES) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl
 
 $(STAMPS)/global_place.key: $(STAMPS)/floorplan.key FORCE
 	@$(STAMP) $@ $(STAMP_CONFIG) --only $(GLOBAL_PLACE_VARS) -- $< flow/scan_stitch.tcl flow/clear_notch.tcl flow/write_placed.tcl \

@@ -6,6 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 export OUTLINE_UTILIZATION = 65.9
 export OUTLINE_WEST_ARM    = 78.948
 
+# PARASITICS
+# Placement and global routing estimate wires with values fitted to release 3.0's routed nets, where
+# the estimate read signal capacitance 7% high and the global route's 12.5% (runs/013).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_dense.tcl
+
 # ECO
 # The routed design is timed and repaired on OpenROAD's extraction of its own DEF, which reads as the
 # sign-off does, where the flow's own reads 4 to 8 ps worse in setup and up to 1.8 ps better in hold.

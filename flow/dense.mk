@@ -5,7 +5,8 @@ DENSE_RESULTS := $(DENSE_WORK)/results
 DENSE_REPORTS := $(DENSE_WORK)/reports
 
 DENSE_SETTINGS = WORK=$(DENSE_WORK) FLOW_CONFIG=flow/config_dense.mk FLOW_CONFIG_INCLUDES='flow/config.mk flow/config_compact.mk' \
-    GLOBAL_PLACE_EXTRA_SCRIPTS=flow/spares.tcl SYNTH_DIR=$(DENSE)/synth DESIGN_JSON=dense/memmingen_et_dense.json
+    GLOBAL_PLACE_EXTRA_SCRIPTS=flow/spares.tcl PARASITICS_FILES=flow/rc_dense.tcl SYNTH_DIR=$(DENSE)/synth \
+    DESIGN_JSON=dense/memmingen_et_dense.json
 DENSE_MAKE = $(MAKE) --no-print-directory $(DENSE_SETTINGS)
 
 .PHONY: dense-trial dense-synth dense-place dense-cts dense-route dense-final dense-flow-ci dense-handoff
@@ -36,14 +37,14 @@ dense-handoff: dense-final
 
 # TRIAL
 # Global placement of the netlist in the dense outline with the facing SRAM row and release 3.0's
-# settings, its placed timing, the density of each region, the global-route usage at the channel
-# mouths, and the routing map and placement picture that runs/dense-trial.rst shows. It has a folder
-# and pictures of its own, so that release 3.0's trial record stays as it is.
+# settings and parasitics file, its placed timing, the density of each region, the global-route usage
+# at the channel mouths, and the routing map and placement picture that runs/dense-trial.rst shows.
+# It has a folder and pictures of its own, so that release 3.0's trial record stays as it is.
 DENSE_TRIAL_WORK = $(CURDIR)/$(DENSE)/trial
 DENSE_TRIAL_SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 dense-trial: dense-synth
-	$(DENSE_MAKE) WORK=$(DENSE_TRIAL_WORK) SRAM_ROW=facing \
+	$(DENSE_MAKE) WORK=$(DENSE_TRIAL_WORK) SRAM_ROW=facing LAYER_PARASITICS_FILE=$(CURDIR)/flow/rc.tcl PARASITICS_FILES= \
 	    $(DENSE_TRIAL_WORK)/results/3_3_place_gp.odb $(DENSE_TRIAL_WORK)/reports/3_3_place_gp.rpt
 	$(DENSE_MAKE) congestion-map WORK=$(DENSE_TRIAL_WORK) MAP_PREFIX=$(DENSE_TRIAL_WORK)/reports/map
 	$(DENSE_MAKE) region-density WORK=$(DENSE_TRIAL_WORK) DENSITY_DEF=$(DENSE_TRIAL_WORK)/results/placed.def \
