@@ -80,6 +80,39 @@ memmingen_et_compact,setup_slack_ns,0.04239
 memmingen_et_compact,synth_cells,22672
 memmingen_et_compact,timed_endpoints,17262
 memmingen_et_compact,wire_length_um,211049
+memmingen_et_dense,bench_axi_capture_ram_clock_share,0.042717
+memmingen_et_dense,bench_capture_ram_clock_share,0
+memmingen_et_dense,bench_command_msps,983.04
+memmingen_et_dense,bench_datapath_capture_ram_clock_share,0
+memmingen_et_dense,bench_envelope_ram_0_clock_share,0
+memmingen_et_dense,bench_envelope_ram_1_clock_share,0
+memmingen_et_dense,bench_envelope_ram_2_clock_share,0
+memmingen_et_dense,bench_envelope_ram_3_clock_share,0
+memmingen_et_dense,bench_latency_cycles,27
+memmingen_et_dense,bench_resets_capture_ram_clock_share,0.000962
+memmingen_et_dense,bench_sense_ram_0_clock_share,0
+memmingen_et_dense,bench_sense_ram_1_clock_share,0
+memmingen_et_dense,bench_sense_ram_2_clock_share,0
+memmingen_et_dense,bench_sense_ram_3_clock_share,0
+memmingen_et_dense,bench_spacing_capture_ram_clock_share,0
+memmingen_et_dense,bench_training_capture_ram_clock_share,0.066447
+memmingen_et_dense,bench_training_cut_capture_ram_clock_share,0.054596
+memmingen_et_dense,bench_training_phase_capture_ram_clock_share,0.04392
+memmingen_et_dense,bench_watchdog_capture_ram_clock_share,0
+memmingen_et_dense,bench_workload_capture_ram_clock_share,0
+memmingen_et_dense,cell_area_um2,4015.11
+memmingen_et_dense,core_area_um2,20031.4
+memmingen_et_dense,die_area_um2,20670.8
+memmingen_et_dense,excepted_endpoints,356
+memmingen_et_dense,exceptions,18
+memmingen_et_dense,hold_slack_ns,0.012422
+memmingen_et_dense,max_delays_ns,13
+memmingen_et_dense,period_ns,1
+memmingen_et_dense,power_mw,28.475
+memmingen_et_dense,setup_slack_ns,0.032537
+memmingen_et_dense,synth_cells,22672
+memmingen_et_dense,timed_endpoints,17262
+memmingen_et_dense,wire_length_um,199811
 memmingen_et_eco1,bench_axi_capture_ram_clock_share,0.042717
 memmingen_et_eco1,bench_capture_ram_clock_share,0
 memmingen_et_eco1,bench_command_msps,983.04
