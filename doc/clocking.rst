@@ -342,3 +342,26 @@ register arrival of 230.2 ps, and ``make paths`` gives every SRAM input at
 least +19.5 ps of hold at FF (``u_capture.u_sense_ram[2]``, ``wd_in[32]``)
 and +89.7 ps at SS. The sign-off's ``clk`` skew is 18.7 ps, against 33.3 ps
 in release 1.1.
+
+The dense derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The dense derivative (release 4.0) has release 3.0's clocks, constraints
+and clock tree settings. The clock pin stands above the inner corner at
+x = 78.948 um. Run 013 (``runs/013-release-4.0.rst``) gives the root
+buffer's place, the SRAM leads, SRAM input hold and the sign-off's skew.
+
+Its ECO stage times and repairs the routed design on OpenROAD's extraction
+of its own routed DEF (``ECO_EXTRACTION = openroad``, ``flow/eco.tcl``),
+which is how the hand-off views and the sign-off read it. The flow's own
+extraction reads setup 4 to 8 ps worse than that and hold up to 1.8 ps
+better. The default (``flow``) keeps the flow's extraction, so releases 1.0
+to 3.0 rebuild as they were.
+
+In functional mode the constraints hold ``scan_en`` at 0 by case analysis.
+The timer gives a net held constant no slew, so repair never saw the scan
+enable's tree, while the sign-off still holds its slew to 320 ps, and the
+first full runs of the dense layout broke that limit. The dense settings
+name ``scan_en`` in ``ECO_CASE_LIFTED_PORTS``, and the ECO stage frees it
+while slew, load and fanout are counted and repaired, then holds it at 0
+again for timing.

@@ -13,7 +13,7 @@ covers the finding. Bench runs are the ``+test=NAME`` runs of
    :header-rows: 1
    :widths: 4 30 8 30 28
 
-   * - #
+   * - \#
      - failing case
      - severity
      - fix
@@ -162,7 +162,7 @@ findings below were fixed in the plan, and run 009
    :header-rows: 1
    :widths: 4 30 8 30 28
 
-   * - #
+   * - \#
      - failing case
      - severity
      - fix
@@ -201,7 +201,7 @@ plan. Run 010 (``runs/010-release-2.0.rst``) is the grade's sign-off.
    :header-rows: 1
    :widths: 4 30 8 30 28
 
-   * - #
+   * - \#
      - failing case
      - severity
      - fix
@@ -271,7 +271,7 @@ sign-off, and ``runs/compact-trial.rst`` its trial placement.
    :header-rows: 1
    :widths: 4 30 8 30 28
 
-   * - #
+   * - \#
      - failing case
      - severity
      - fix
@@ -330,3 +330,83 @@ sign-off, and ``runs/compact-trial.rst`` its trial placement.
        average in the facing row and 88.0% in the back-to-back row, so the
        facing row was chosen. The floorplan check accepts it in CI and in
        run 011.
+
+Release 4.0: the dense derivative
+---------------------------------
+
+The plan's section for the dense derivative was reviewed in the same way,
+against the requirements, the plan, the locked limits and the released
+design, with the area, routing, pin and supply budgets and the project's own
+checks in view, before the derivative was built. The four findings below
+were fixed in the plan. Run 013 (``runs/013-release-4.0.rst``) is the
+derivative's sign-off, and ``runs/dense-trial.rst`` its trial placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - \#
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The floorplan check takes the compact outline whenever a west arm is
+       set and knows only the full and compact outlines, and the targets
+       check accepts only those two. On the dense flow CI prints
+       "OUTLINE_WEST_ARM is 78.948, the compact target 87.588" and holds
+       the utilization to 61.9% against the dense 65.9%, so it fails at the
+       first landing. The chip trial has no dense views.
+     - high
+     - Each configuration names its own outline target (``CHECK_OUTLINE``
+       with H, west arm, utilization, step and sized dimension), and both
+       checks read it from there. The chip trial takes the dense views.
+     - CI runs the floorplan check on the dense flow (``ci-dense-flow``).
+       Run 013: the targets check on the dense sign-off, and its faults
+       ``slvt_everywhere`` and ``sense_pin_off_the_notch_offset``, which
+       must fail it. ``runs/dense-chip-trial.rst``: ``make chip-trial
+       CHIP_TRIAL_VIEWS=dense`` gives 8 of 8 trials as expected.
+   * - D2
+     - Release 3.0's trial target run with the new arm writes into release
+       3.0's trial folders and over its committed routing maps, and its
+       back-to-back row leaves end gaps of 7.7 um on the 186.408 um core,
+       under the 10 um that a pin edge needs.
+     - low
+     - The dense trial has its own make target (``dense-trial``), build
+       folder and picture names, and places the facing row only.
+     - ``runs/dense-trial.rst`` with its pictures
+       ``runs/dense-trial-routing.png`` and ``runs/dense-trial-placed.png``.
+       Release 3.0's trial pictures are unchanged.
+   * - D3
+     - Release 3.0's ECO stage repaired no setup, since its extraction read
+       +34.7 ps, so moving it to OpenROAD's extraction saves no cells and
+       can only add hold buffers. A change of the placement wire RC in the
+       shared RC file changes every build's inputs and breaks the
+       byte-for-byte rebuild of releases 1.0 to 3.0.
+     - medium
+     - The added cells are broken down by stage. Any RC change goes into a
+       parasitics file that only the dense configuration names, fitted to
+       release 3.0's routed nets. The ECO stage's extraction is a setting
+       (``ECO_EXTRACTION``) whose default, ``flow``, keeps today's, and the
+       dense derivative times hold and setup there on OpenROAD's
+       extraction.
+     - Run 013: the added cells by stage (``make added-cells``,
+       ``flow/analysis.mk``) and the comparison of the estimated wire RC
+       with OpenROAD's extraction (``make wire-rc-compare``).
+       ``ECO_EXTRACTION`` is ``flow`` by default (``flow/config.mk``), and
+       the release run holds the routed netlists of releases 1.0 to 3.0 to
+       their released ones byte for byte.
+   * - D4
+     - Holding the drop at the shaping table by an own check would copy the
+       sign-off's IR drop check, which already judges every rail against 3%
+       with the table's load.
+     - medium
+     - The drop is left to the sign-off, and the run record gives its
+       figure and place from the sign-off's report.
+     - Run 013: the dense sign-off's IR drop figure and where it lies.
+
+The plan also misquoted two figures, which caused no failure. Run 011's
+64.3% is the logic density over the free rows of the west arm below the SRAM
+row, so the dense arm comes to about 72%. The 79.2% at the channel mouths of
+release 3.0's trial is the busiest mouth's mean, and its worst edges reached
+92 to 100%. The plan now states both.

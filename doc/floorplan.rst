@@ -499,6 +499,114 @@ and M9 straps are offset by the same 22.032 um, so the straps over the north
 arm stand where they did relative to the notch and the pins find the same
 free tracks.
 
+Dense derivative
+----------------
+
+Release 4.0 is release 3.0 in a narrower slot. It keeps H, the notch and the
+facing SRAM row, and narrows the west arm by a further 8.64 um to
+W = 78.948 um, 20 steps of 0.432 um (160 sites, 180 M4 and M5 tracks). The
+box is 188.568 x 109.62 um (20,670.8 um\ :sup:`2`, 4.4% under the compact
+box) and the L is 14,662.5 um\ :sup:`2`. The netlist is synthesized from
+ECO 1's patched sources, as release 3.0's, into ``build/dense/synth``. The settings are in
+``flow/config_dense.mk``, which takes release 3.0's and sets
+``OUTLINE_WEST_ARM`` and ``OUTLINE_UTILIZATION``, the outline target and the
+ECO stage's extraction and freed ports (``clocking.rst``). Placement and
+global routing estimate the wires from a parasitics file that only the dense
+configuration names, fitted to release 3.0's routed nets, and run 013
+compares the estimate with the extraction.
+
+.. code-block:: text
+
+         x=0                x=W=78.948                   x=W+H
+    y=H  +--AXI pins--------clk------------------------------+
+         |env0|ch|env1 env2|ch|env3 sns0|ch|sns1 sns2|ch|sns3|
+         |---------------------------------------------------|
+         |                  | LMS, capture, sense regs       |
+    H/2  | I/Q  CORDIC      +----------sense pins------------+
+         | pins [table]     |
+         |      basis, poly,|  notch (converter), H x H/2
+         |      tree, slew  cmd pins
+    y=0  +------------------+
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - compact L (release 3.0)
+     - dense L (release 4.0)
+   * - west arm
+     - 87.588 um
+     - 78.948 um
+   * - cells, scan growth and SRAMs at the floorplan
+     - 9,660.8 um\ :sup:`2`
+     - 9,660.8 um\ :sup:`2`
+   * - utilization at the floorplan
+     - 61.89%
+     - 65.89%
+   * - SRAM row
+     - facing pairs, four channels of 15.25 to 15.30 um
+     - facing pairs, four channels of 13.09 to 13.14 um
+   * - free rows of the west arm below the SRAM row
+     - 87.6 x 64.8 um less the table
+     - 78.9 x 64.8 um less the table
+   * - band above the notch
+     - 109.6 x 10 um
+     - 109.6 x 10 um
+
+The utilization target is 65.9%. The floorplan's cells and macros fill the L
+to 65.89%, and the arm one step narrower would be filled to 66.10%, so the
+target is held as release 3.0's is. Both checks read it from the
+configuration's outline target (``CHECK_OUTLINE = dense``).
+
+The eight capture SRAMs take 134.0 um of the 186.408 um core. The row is
+placed from the core edges as in release 3.0, with the outer SRAMs backed
+onto them, and its four channels are about 13.1 um wide. That is still more
+than the 10 um of free core that a pin edge needs, and more than the roughly
+9 um of tracks that a channel's 278 nets take at half use. The dense flow
+places the facing row only. The table keeps its place at 0.35 W from the
+west edge, and ``clk`` and ``rst_n`` stand above the inner corner at
+x = 78.948 um.
+
+The logic outside the SRAM row has the free rows of the west arm below it
+and the band above the notch. The arm loses 8.64 x 64.8 = 560 um\ :sup:`2`
+of rows against release 3.0, and the band keeps its size. Release 3.0's
+routed logic filled the arm to 64.3% and the band to 51.4% (run 011), so we
+expect about 72% in the narrower arm, and logic that the placer puts near the
+inner corner can move into the band. The forward path stays in the arm
+around the table. ``runs/dense-trial.rst`` gives the densities after global
+placement, and run 013 (``runs/013-release-4.0.rst``) the routed ones, both
+from ``make region-density``.
+
+The pins keep their places relative to the notch, as in release 3.0. Every
+command and sense pin and ``clk`` and ``rst_n`` stand at the same offset from
+the inner corner as in release 1.1, which the floorplan check holds against
+the pin reference, and the I/Q and scan pins stand at the same y. The
+AXI4-Lite group keeps its order over x from 0.01 to 0.20 of the box width.
+In the dense arm the supply grid leaves a short M5 strap beside an SRAM's
+halo, 50 um above the notch. The pin placer kept two tracks clear of every
+strap on a pin's layer, wherever it lay, so this strap moved nine sense pins
+off their offsets. A strap now takes tracks only if it comes within 10 um of
+the edge. The core's straps end 1.08 um inside it and those over the SRAM
+row up to 5.3 um, and the floorplans of releases 1.0, 2.0 and 3.0 rebuilt
+with all 221 of their pins in place.
+
+The supply grid keeps release 3.0's layers, widths, pitches and M9 feed, cut
+to the new L. The M5, M7 and M9 straps are offset with the arm, 30.672 um
+from the full L's, so the straps over the north arm stand where they did
+relative to the notch. The sign-off judges the static drop at the same
+analysis charges, and run 013 gives its figure and where it lies.
+
+Spare gates are placed as in release 3.0, the same cluster on the same
+20 um grid over the rows, and count in the placed and routed utilization.
+
+The dense derivative runs the flow's targets in ``build/dense``
+(``flow/dense.mk``): ``make dense-synth``, ``dense-place``, ``dense-cts``,
+``dense-route``, ``dense-final``, ``dense-handoff`` and ``dense-flow-ci``.
+``make dense-trial`` repeats its trial placement in ``build/dense/trial``
+with the facing row, and writes ``runs/dense-trial-routing.png`` and
+``runs/dense-trial-placed.png``, so that release 3.0's trial folders and
+pictures stay as they are.
+
 Flow and checks
 ---------------
 
@@ -550,7 +658,8 @@ The compact derivative runs the same targets in ``build/compact``
 (``flow/compact.mk``): ``make compact-synth``, ``compact-place``,
 ``compact-cts``, ``compact-route``, ``compact-final``, ``compact-handoff``
 and ``compact-flow-ci``, and ``make compact-trial`` repeats its trial
-placement. ``make congestion-map`` writes the global-route usage and
+placement. The dense derivative's targets are listed in its own section
+above. ``make congestion-map`` writes the global-route usage and
 placement density of a placed DEF per gcell, as tables and pictures.
 
 ``check-flow`` fails on an endpoint without a constraint, on a constraint
@@ -558,8 +667,12 @@ whose object query finds nothing, on an SRAM that is not fixed, lies off the
 placement grid, outside the core or in the notch, or overlaps another, and on
 a supply pin off its net or a supply grid that is not connected.
 
-``check-floorplan`` fails when the die is not the L of its outline (the
-full L, or the compact L where the settings name a west arm), when the
+Each configuration names its outline target (``CHECK_OUTLINE`` and the
+``CHECK_OUTLINE_*`` settings in ``flow/config.mk``, ``flow/config_compact.mk``
+and ``flow/config_dense.mk``), which gives H, the west arm, the utilization,
+the grid step and the dimension that is sized. ``check-floorplan`` fails when
+the target is incomplete, when the die, its H or its west arm, or the outline
+settings differ from the target, when the
 utilization over the L lies more than 2 points under or 8 points over its
 target (room for port buffers and repair), when a row, cell, pin or wire lies in the notch or the notch
 lacks its blockage and obstructions, when a port is off its stretch of edge
@@ -571,4 +684,6 @@ port or the other clock, or the chains are out of balance, and when a
 signal is routed above M7 or the settings allow it. It was seen to fail on a
 placement edited to break each kind of rule (run 002), and on the compact L
 with a cell in the notch's western part, an arm one step off and the compact
-placement checked against the full L's settings (run 011).
+placement checked against the full L's settings (run 011). The dense
+sign-off's faults ``cell_in_the_western_notch`` and
+``command_pin_one_track_off`` run it on the dense L.

@@ -22,6 +22,11 @@ Release 3.0 is the compact derivative of release 1.1: the same RTL at
 109.62 um, with the same notch and the same pins facing the converter. Its
 figures come from its sign-off, run 011 (``runs/011-release-3.0.rst``).
 
+Release 4.0 is the dense derivative, release 3.0's design built afresh in an
+L whose west arm is 78.948 um wide, with the same notch and the same pins
+facing the converter. Its figures come from its sign-off, run 013
+(``runs/013-release-4.0.rst``).
+
 Choosing a grade
 ----------------
 
@@ -71,9 +76,11 @@ path through an SRAM are estimates.
 Choosing a slot
 ---------------
 
-The full L (releases 1.0, 1.1 and 2.0) and the compact L (release 3.0) have
-the same notch, 109.62 x 54.81 um, and the same converter-facing pins
-relative to it. They differ in the west arm and so in the box.
+The block comes in three slots: the full L (releases 1.0, 1.1 and 2.0), the
+compact L (release 3.0) and the dense L (release 4.0). All three have
+H = 109.62 um and the same notch, 109.62 x 54.81 um, and the same
+converter-facing pins relative to it. They differ in the west arm and so in
+the box.
 
 .. list-table::
    :header-rows: 1
@@ -81,38 +88,63 @@ relative to it. They differ in the west arm and so in the box.
    * - figure
      - full L (release 1.1)
      - compact L (release 3.0)
+     - dense L (release 4.0)
    * - box (abstract SIZE)
      - 219.24 x 109.62 um, 24,033.1 um\ :sup:`2`
      - 197.208 x 109.62 um, 21,617.9 um\ :sup:`2`
+     - 188.568 x 109.62 um, 20,670.8 um\ :sup:`2`
    * - L (OVERLAP area)
      - 18,024.8 um\ :sup:`2`
      - 15,609.7 um\ :sup:`2`
+     - 14,662.5 um\ :sup:`2`
    * - inner corner of the L
      - x = 109.62 um
      - x = 87.588 um
+     - x = 78.948 um
    * - ``clk`` / ``axi_clk`` period
+     - 1,000 / 2,000 ps
      - 1,000 / 2,000 ps
      - 1,000 / 2,000 ps
    * - power on the workload (estimate)
      - 28.7 mW
      - 28.5 mW
+     - run 013
    * - static IR drop, VDD / VSS
      - 7.46 / 7.25 mV
      - 11.06 / 7.06 mV
+     - run 013
    * - setup at SS / hold at FF, sign-off
      - +21.7 / +12.8 ps
      - +42.4 / +12.6 ps
+     - run 013
    * - M9 supply straps per rail
      - 10
      - 9
+     - run 013
 
-A chip that can give each copy only the smaller box takes release 3.0. The
+What the slots keep in common is what the chip wires to the block. In every
+slot the command pins stand at the same y on the notch's east-facing edge,
+and the sense pins and ``clk`` and ``rst_n`` at the same distance from the
+inner corner. The I/Q and scan pins keep their y on the west edge, and the
+AXI4-Lite pins keep their order on the north edge, on a stretch scaled to
+the box (0.9 times as long in the compact L, 0.86 times in the dense L). The
 converter, its nets and the notch's pins are placed as for the full L
 relative to the inner corner, so a chip floorplan moves the converter and the
-block's east edge together by 22.032 um to the west. The I/Q and scan pins
-keep their y, and the AXI4-Lite pins their order, on a stretch 0.9 times as
-long. The derivative has its own abstract, Liberty, netlist, SPEF and
-constraints.
+block's east edge together to the west, by 22.032 um for release 3.0 and by
+30.672 um for release 4.0. Each derivative has its own abstract, Liberty,
+netlist, SPEF and constraints.
+
+A chip chooses by slot width, frequency grade and timing margin.
+
+- The width that the chip can give each copy comes first. Four copies take
+  boxes of 96,132.4, 86,471.6 or 82,683.2 um\ :sup:`2` in all. A chip that
+  can give each copy only the compact box takes release 3.0, and one that
+  can give only the dense box takes release 4.0.
+- Only the full L has the 1.1 GHz grade (release 2.0). Both derivatives run
+  at 1.0 GHz.
+- At 1.0 GHz release 3.0 closes with +42.4 ps of setup against release
+  1.1's +21.7 ps. Run 013 gives release 4.0's setup and hold and the slack
+  of its one-cycle loops.
 
 The chip-level trials of the placement and power sections below were
 repeated on release 3.0's abstract, and on release 1.1's beside it, with
@@ -125,6 +157,10 @@ origin one row (0.27 um) off the track grid the router found no access point
 on the 17 M4 pins of that block. With no row cut-back the router's check
 found 2,441 shorts in that trial chip, in both releases, and none with 0.5,
 1 or 2 um.
+
+``make chip-trial CHIP_TRIAL_VIEWS=dense`` runs the same eight trials on
+release 4.0's abstract from ``build/dense/flow/handoff/``. All eight came
+out as expected (``runs/dense-chip-trial.rst``).
 
 Views
 -----
@@ -188,6 +224,15 @@ from x = 0 to 87.588 um and over the notch from y = 54.81 um, and the same
 pin channels as release 1.1's. Its timing views were written one corner to a
 session, as the others. The sign-off's [frozen] check finds release 1.1's
 ports and their order along each edge unchanged.
+
+The views of release 4.0 come from ``make dense-handoff`` into
+``build/dense/flow/handoff/``, and ``make signoff-4.0`` loads them. Its
+abstract is its own: SIZE 188.568 by 109.62, the L drawn on the OVERLAP layer
+from x = 0 to 78.948 um and over the notch from y = 54.81 um, and the same
+pin channels as release 1.1's. Its timing views are written one corner to a
+session, and its SPEF is the hand-off extraction of its final DEF. The
+sign-off's [frozen] check holds it to release 3.0's ports and their order
+along each edge.
 
 The SRAMs are the kit's abstracts: their LEF carries pins and obstructions on
 M1 to M4, their Liberty is a typical view (0.7 V, 25 C) used at every corner,
@@ -619,7 +664,9 @@ The routed design's final report (``6_final.rpt``) now reads the hand-off
 extraction and gives the sign-off's hold. The ECO stage still repairs on
 the flow's extraction, which is the more pessimistic reading for setup. It
 stays, so that the released databases rebuild as they were, and its 10 ps
-hold margin covers what it reads too well at the inputs.
+hold margin covers what it reads too well at the inputs. Release 4.0's ECO
+stage repairs on the hand-off extraction of its routed DEF instead
+(``ECO_EXTRACTION = openroad``, ``clocking.rst``).
 
 Hold inside a block can read a few picoseconds worse in flat timing at the
 chip level than alone, which the hold margin of the ECO stage (10 ps) leaves

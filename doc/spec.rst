@@ -14,7 +14,8 @@ The block is one flat ASAP7 macro, ``memmingen_et``, with a 1.0 GHz core clock
 other. A second grade of the same function, release 2.0, runs ``clk`` at
 1.1 GHz (909 ps) and ``axi_clk`` at 550 MHz (1,818 ps) in the same outline and
 pins (see Grades below). A compact derivative, release 3.0, has release 1.1's
-function at 1.0 GHz in a smaller L with the same notch (see Outlines below). Ports and registers are specified in
+function at 1.0 GHz in a smaller L with the same notch, and a dense derivative,
+release 4.0, has it in a smaller L still (see Outlines below). Ports and registers are specified in
 ``interface.rst``. This document gives the arithmetic, the pipeline, the training sequence, clocks and resets,
 test and the floorplan. The reference model in ``model/`` implements every
 equation below and is the bit-exact reference for the testbench.
@@ -557,11 +558,11 @@ layouts are separate builds.
 Outlines
 --------
 
-The block comes in two outlines. Both are an L of height H = 109.62 um whose
+The block comes in three outlines. Each is an L of height H = 109.62 um whose
 notch, H wide and H/2 tall in the south-east, holds the converter's hard
 macro. They differ only in the width W of the west arm, so the notch, the
 pins that face the converter and the inner corner's place relative to them
-are the same in both.
+are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +585,12 @@ are the same in both.
      - 197.208 x 109.62 um, 21,617.9 um\ :sup:`2`
      - 15,609.7 um\ :sup:`2`
      - 61.9%, the narrowest W on a 0.432 um grid counted from H
+   * - dense L
+     - 4.0
+     - 78.948 um
+     - 188.568 x 109.62 um, 20,670.8 um\ :sup:`2`
+     - 14,662.5 um\ :sup:`2`
+     - 65.9%, the narrowest W on a 0.432 um grid counted from H
 
 Utilization counts standard cells, their scan growth and the SRAMs at the
 floorplan over the L's area, W x H + H\ :sup:`2`/2. Each outline is held to
@@ -597,6 +604,18 @@ distance from the inner corner, the I/Q and scan pins keep their y on the
 west edge, and the AXI4-Lite pins keep their order on the north edge over a
 stretch scaled to the box. The die area of the compact L is limited to
 21,618.0 um\ :sup:`2`.
+
+The dense arm is 8.64 um narrower than the compact one, which is 20 steps
+of 0.432 um (160 sites, 180 M4 and M5 tracks), and 30.672 um narrower than H
+(71 steps, 568 sites, 639 tracks), so the notch's pins again stand on the
+same tracks relative to the inner corner. The box is 3,492 sites wide,
+188.568 x 109.62 um = 20,670.8 um\ :sup:`2`, which is 4.4% under the compact
+box and 14.0% under the full one. The L is 78.948 x 109.62 + 109.62\ :sup:`2`/2 =
+14,662.5 um\ :sup:`2`. The cells, scan growth and SRAMs at the floorplan,
+9,660.8 um\ :sup:`2` as in release 3.0, fill it to 65.89%, and the arm one step
+narrower (78.516 um) to 66.10%, so the utilization target is 65.9%. The
+pins keep their places in the dense L as they do in the compact L, and its
+die area is limited to 20,671.0 um\ :sup:`2`.
 
 Test
 ----
