@@ -259,3 +259,43 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - not read
      - 0 (2,441 shorts without row cut-back)
      - not read
+   * - `dense-trial <dense-trial.rst>`__
+     - dense derivative, global placement, facing SRAM pairs, release 3.0's settings
+     - 35.3
+     - 0.0
+     - -4.9
+     - 9
+     - not routed
+     - 3,826.9
+   * - `013 <013-release-4.0.rst>`__ first
+     - dense derivative with release 3.0's flow, sign-off with its timing, layout and electrical groups: 18 SE pins over the slew limit, sense pins off their offsets
+     - 27.3
+     - 0.0
+     - 13.0
+     - not read
+     - 0
+     - 4,031.1
+   * - `013 <013-release-4.0.rst>`__ second
+     - scan enable freed for slew repair, pins past short straps; whole sign-off passed but for two faults without the slack table's row
+     - 25.1
+     - 0.0
+     - 12.0
+     - not read
+     - 0
+     - 4,078.8
+   * - `013 <013-release-4.0.rst>`__
+     - release 4.0, the dense derivative with its own parasitics file: make release in a fresh clone of commit 98485d7, SIGNOFF PASS for all five designs
+     - 32.5
+     - 0.0
+     - 12.4
+     - 6
+     - 0
+     - 4,015.1
+   * - `dense-chip-trial <dense-chip-trial.rst>`__
+     - trial chip with an N and an FS instance of release 4.0's abstract, 60 converter nets routed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 (2,441 shorts without row cut-back)
+     - not read
