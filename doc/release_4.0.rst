@@ -2,7 +2,7 @@ Release 4.0
 ===========
 
 Release 4.0 is the dense derivative of release 1.1 at 1.0 GHz, in a box of 188.568 x 109.62 um with
-the same notch, and is the commit that carries ``runs/013-release-4.0.rst``. It has the same patched
+the same notch, and is commit ``bd7a0e2`` (``runs/013-release-4.0.rst``). It has the same patched
 RTL, bench and constraints at 1.0 GHz, synthesized to the same netlist as ``make eco1-synth`` and
 laid out afresh in ``build/dense`` with ``flow/config_dense.mk``, which takes release 3.0's settings.
 Its west arm is 78.948 um wide, 20 steps of 0.432 um under release 3.0's. The die is 20,670.8

@@ -287,6 +287,14 @@ check in the copy: ``slvt_everywhere`` and ``sense_pin_off_the_notch_offset`` (t
 table, which took only a report whose verdict passed, had no dense row. The table now takes a report
 whose slack check passed on the final DEF as it stands.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``b3d7df9`` (the code of the release, with the records before this
+one) with an empty home folder passed all 16 steps (``ci: 16 passed, 0 failed``) in 12 min 2 s, the
+dense flow to global placement, its placed equivalence and its early sign-off among them. The
+floorplan check read ``check outline: pass (H = 109.620 um, west arm 78.948 um, dense target)``.
+
 What was not run
 ----------------
 
