@@ -409,7 +409,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# README PICTURE
+# PICTURE OF RELEASE 1.0
 # The committed picture is drawn from the routed layout, with the cells coloured by unit.
 PICTURE_DIR := $(CURDIR)/build/picture
 

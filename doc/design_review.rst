@@ -403,7 +403,8 @@ derivative's sign-off, and ``runs/dense-trial.rst`` its trial placement.
      - medium
      - The drop is left to the sign-off, and the run record gives its
        figure and place from the sign-off's report.
-     - Run 013: the dense sign-off's IR drop figure and where it lies.
+     - Run 013: the dense sign-off's IR drop, 8.15 mV (1.16%) on VDD at the
+       shaping table, against 11.06 mV (1.58%) in release 3.0.
 
 The plan also misquoted two figures, which caused no failure. Run 011's
 64.3% is the logic density over the free rows of the west arm below the SRAM

@@ -575,7 +575,8 @@ expect about 72% in the narrower arm, and logic that the placer puts near the
 inner corner can move into the band. The forward path stays in the arm
 around the table. ``runs/dense-trial.rst`` gives the densities after global
 placement, and run 013 (``runs/013-release-4.0.rst``) the routed ones, both
-from ``make region-density``.
+from ``make region-density``. Routed, the arm is filled to 70.2% and the band
+to 55.8%.
 
 The pins keep their places relative to the notch, as in release 3.0. Every
 command and sense pin and ``clk`` and ``rst_n`` stand at the same offset from
@@ -594,7 +595,9 @@ The supply grid keeps release 3.0's layers, widths, pitches and M9 feed, cut
 to the new L. The M5, M7 and M9 straps are offset with the arm, 30.672 um
 from the full L's, so the straps over the north arm stand where they did
 relative to the notch. The sign-off judges the static drop at the same
-analysis charges, and run 013 gives its figure and where it lies.
+analysis charges. Its worst VDD drop is 8.15 mV (1.16%), at the shaping
+table, where one M9 VDD strap crosses the table (run 013). The dense L carries
+8 M9 straps a rail.
 
 Spare gates are placed as in release 3.0, the same cluster on the same
 20 um grid over the rows, and count in the placed and routed utilization.

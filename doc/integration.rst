@@ -108,19 +108,19 @@ the box.
    * - power on the workload (estimate)
      - 28.7 mW
      - 28.5 mW
-     - run 013
+     - 28.5 mW
    * - static IR drop, VDD / VSS
      - 7.46 / 7.25 mV
      - 11.06 / 7.06 mV
-     - run 013
+     - 8.15 / 7.29 mV
    * - setup at SS / hold at FF, sign-off
      - +21.7 / +12.8 ps
      - +42.4 / +12.6 ps
-     - run 013
+     - +32.5 / +12.4 ps
    * - M9 supply straps per rail
      - 10
      - 9
-     - run 013
+     - 8
 
 What the slots keep in common is what the chip wires to the block. In every
 slot the command pins stand at the same y on the notch's east-facing edge,
@@ -142,9 +142,9 @@ A chip chooses by slot width, frequency grade and timing margin.
   can give only the dense box takes release 4.0.
 - Only the full L has the 1.1 GHz grade (release 2.0). Both derivatives run
   at 1.0 GHz.
-- At 1.0 GHz release 3.0 closes with +42.4 ps of setup against release
-  1.1's +21.7 ps. Run 013 gives release 4.0's setup and hold and the slack
-  of its one-cycle loops.
+- At 1.0 GHz release 3.0 closes with +42.4 ps of setup and release 4.0 with
+  +32.5 ps, against release 1.1's +21.7 ps. Release 4.0's loops allow 1.175
+  and 1.163 GHz (run 013).
 
 The chip-level trials of the placement and power sections below were
 repeated on release 3.0's abstract, and on release 1.1's beside it, with

@@ -52,7 +52,7 @@ compact-trial: compact-synth
 	    cp $$work/reports/map_routing.png runs/compact-trial-$$row.png; \
 	done
 
-# The derivative's routed layout, drawn as the README's picture of release 1.0 is.
+# The derivative's routed layout, drawn as the picture of release 1.0 is.
 doc/memmingen_et_compact.png: $(COMPACT_RESULTS)/final.def flow/unit_picture.tcl flow/unit_picture.py
 	mkdir -p $(COMPACT)/picture
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/unit_picture.tcl PICTURE_DEF=$< PICTURE_DUMP=$(COMPACT)/picture/layout.txt \

@@ -57,7 +57,7 @@ dense-trial: dense-synth
 	convert $(DENSE_TRIAL_WORK)/reports/placed.png -resize 800x -colors 64 -strip PNG8:runs/dense-trial-placed.png
 	cp $(DENSE_TRIAL_WORK)/reports/map_routing.png runs/dense-trial-routing.png
 
-# The derivative's routed layout, drawn as the README's picture of release 1.0 is.
+# The derivative's routed layout, drawn as the picture of release 1.0 is.
 doc/memmingen_et_dense.png: $(DENSE_RESULTS)/final.def flow/unit_picture.tcl flow/unit_picture.py
 	mkdir -p $(DENSE)/picture
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/unit_picture.tcl PICTURE_DEF=$< PICTURE_DUMP=$(DENSE)/picture/layout.txt \

@@ -35,7 +35,7 @@ grade-flow-ci: grade-synth
 grade-handoff: grade-final
 	$(GRADE_MAKE) handoff
 
-# The grade's routed layout, drawn as the README's picture of release 1.0 is.
+# The grade's routed layout, drawn as the picture of release 1.0 is.
 doc/memmingen_et_1g1.png: $(GRADE_RESULTS)/final.def flow/unit_picture.tcl flow/unit_picture.py
 	mkdir -p $(GRADE)/picture
 	$(OPEN_SCRIPT) SCRIPT=$(CURDIR)/flow/unit_picture.tcl PICTURE_DEF=$< PICTURE_DUMP=$(GRADE)/picture/layout.txt \
