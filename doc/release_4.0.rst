@@ -114,7 +114,8 @@ Open
   that stage does not apply the list. The sign-off accepts the cell.
 * ``flow/rc_dense.tcl`` was fitted on release 3.0's nets, and on the dense nets its estimate reads
   wire capacitance 2.9% low. The global route's split between layers was not measured.
-* No west arm narrower than 78.948 um was tried.
+* Arms of 74.628 and 70.308 um closed in the dense flow after the release, and the sign-off passed
+  every group it ran on the second, but neither is a release (``runs/dense-narrower-arms.rst``).
 * The open items of release 3.0 stand for this release too: typical-only SRAM views, the DRC deck on
   a part of the windows and no antenna rules, equivalence in functional mode only, spare gates that
   have not yet served a fix, and the limits of the chip-level trials (``runs/dense-chip-trial.rst``).

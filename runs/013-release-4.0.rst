@@ -298,7 +298,8 @@ floorplan check read ``check outline: pass (H = 109.620 um, west arm 78.948 um, 
 What was not run
 ----------------
 
-- No arm narrower than 78.948 um was tried.
+- No arm narrower than 78.948 um was tried before the release. Two were tried after it
+  (``runs/dense-narrower-arms.rst``) and are not releases.
 - TT was not compared between the views and the sign-off.
 - The parasitics file was fitted on release 3.0's nets; on the dense nets its estimate reads 2.9% low.
   The global route's layer split was not measured.

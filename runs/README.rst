@@ -299,3 +299,19 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - not read
      - 0 (2,441 shorts without row cut-back)
      - not read
+   * - `dense-narrower-arms <dense-narrower-arms.rst>`__
+     - dense configuration with a west arm of 74.628 um, flow's final report, not signed off
+     - 17.7
+     - 0.0
+     - 13.1
+     - not read
+     - not read
+     - 4,025.0
+   * - `dense-narrower-arms <dense-narrower-arms.rst>`__
+     - dense configuration with a west arm of 70.308 um, sign-off without lock, coverage, mutants, faults and record: 26 groups passed, not released
+     - 17.3
+     - 0.0
+     - 11.0
+     - 11
+     - 0
+     - 4,081.3
