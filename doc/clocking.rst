@@ -348,8 +348,12 @@ The dense derivative
 
 The dense derivative (release 4.0) has release 3.0's clocks, constraints
 and clock tree settings. The clock pin stands above the inner corner at
-x = 78.948 um. Run 013 (``runs/013-release-4.0.rst``) gives the root
-buffer's place, the SRAM leads, SRAM input hold and the sign-off's skew.
+x = 78.948 um. In run 013 (``runs/013-release-4.0.rst``) the tree's root
+buffer sits at (71.7, 60.8) um, 8.3 um from the L's centroid, and the
+flow's report at SS gives SRAM leads of -6.3 to +6.8 ps on the mean
+register arrival. The worst hold at an SRAM input is +17.2 ps at FF
+(``u_sense_ram[1]``, ``make paths``), and the sign-off reads 18.6 ps of
+skew on ``clk``.
 
 Its ECO stage times and repairs the routed design on OpenROAD's extraction
 of its own routed DEF (``ECO_EXTRACTION = openroad``, ``flow/eco.tcl``),
