@@ -459,6 +459,18 @@ eco1-synth: eco1-copy
 eco1-bench: eco1-copy
 	$(ECO1_MAKE) bench
 
+# LMS PASS TIME
+# Release 1.1's RTL and testbench in a copy with a probe test, over sense streams from one sample a
+# slot to none. Each run captures one stream and makes one pass.
+LMS_PASS_DIR := build/checks/lms_pass_time
+LMS_PASS_CONSTANT ?= 64
+
+.PHONY: lms-pass-time
+lms-pass-time: eco1-copy
+	$(PYTHON) runs/lms_pass_time/run.py --project $(ECO1_COPY) --out $(LMS_PASS_DIR) \
+	    --simulate '$(SIM) --build-threads 1' --jobs $(FLOW_CORES) --constant $(LMS_PASS_CONSTANT) \
+	    --table $(LMS_PASS_DIR)/summary.txt
+
 # The hand-off views of release 1.1 come from the ECO's database by the release's own rules.
 .PHONY: eco1-handoff eco1-handoff-check
 eco1-handoff: eco1-final

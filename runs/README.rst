@@ -315,3 +315,10 @@ through an SRAM rest on its typical view with a derate and are estimates.
      - 11
      - 0
      - 4,081.3
+
+Simulation records
+------------------
+
+* `lms-pass-time <lms-pass-time.rst>`__: the LMS pass time over 720 sense
+  streams from one sample a slot to none, against the bound of 12 N + N/2 +
+  64 cycles (``make lms-pass-time``).
