@@ -425,7 +425,7 @@ balanced against it.
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted asynchronously.
 They must stay low for at least 16 ``clk`` cycles and 8 ``axi_clk`` cycles
-(16 ns each in release 1.1, 14.5 ns each in release 2.0), with the clocks running, and are released synchronously inside the block by
+(16 ns each in release 1.1, 14.5 ns each in release 2.0), with both clocks running, and are released synchronously inside the block by
 two-flop synchronizers. Either reset may be released first, and either may be
 asserted alone. The bridge answers every access with SLVERR while the core is
 in reset, and its first request out of reset waits for the core's

@@ -150,7 +150,9 @@ together, for one cycle, when both ``awvalid`` and ``wvalid`` are high, and
 they rise in the ``axi_clk`` cycle after the valids are first seen, and the
 valids must be held until then, as AXI requires. A register read takes
 6 ``axi_clk`` cycles from the address handshake to ``rvalid`` in the
-testbench, and a window access a few core cycles more. A new access is
+testbench, and a window access a few core cycles more. Latencies are counted
+from the edge at which the address handshake completes to the first edge at
+which the response valid is sampled high. A new access is
 accepted only after the response of the previous one has been taken and the
 handshake with the core has returned to idle (the acknowledge seen low).
 A write waits until both ``awvalid`` and ``wvalid`` are high. When a read and
@@ -214,7 +216,9 @@ Address map
      - RO
      - 0
      - [0] capture busy, [1] LMS busy, [2] swap pending, [3] forward pipeline
-       holds a valid sample
+       holds a valid sample, from the cycle in which an accepted sample sits
+       in the I/Q input register to the cycle in which its second command
+       sits in the command output register
    * - 0x0010
      - ``IRQ_STATUS``
      - RW1C
@@ -319,9 +323,9 @@ bit. An event in the same cycle as the clearing write leaves the bit set.
 
 ``irq`` follows (``IRQ_STATUS`` & ``IRQ_ENABLE``) through one ``clk`` flop and
 three ``axi_clk`` flops, so it changes 2 to 3 ``axi_clk`` cycles after the
-status, plus one ``clk`` cycle. After a write that clears the last enabled
-bit, ``irq`` is low at the latest one ``axi_clk`` cycle after ``bvalid``
-rises.
+status, plus one ``clk`` cycle. After a write to ``IRQ_STATUS`` or
+``IRQ_ENABLE`` that leaves no enabled bit set, ``irq`` is low at the latest
+one ``axi_clk`` cycle after ``bvalid`` rises.
 
 Shared resources
 ----------------
@@ -447,3 +451,8 @@ run 006 chains 0 to 14 hold 254 or 255 ``clk`` flops and chain 15 the 108
 its pattern true or inverted, as the inverters of the stitched netlist
 decide. The stitching step lists each chain's clock, length and end flops in
 ``build/flow/reports/scan_chains.txt``.
+
+While ``scan_en`` is high the functional outputs are undefined, and the shift
+may change the contents of the shaping table and of the capture SRAMs. After
+a shift, both resets must be applied and every ``TABLE`` word written again,
+and the capture words are undefined.

@@ -347,10 +347,12 @@ one cycle (the second one-cycle loop). The update multiplier issues one
 coefficient update a cycle. The walk starts once n0 is known, which takes
 the scanner one read of each sense word up to the sixteenth sample. A pass
 then walks one slot per 12 cycles and takes at most 12 N + 64 cycles while
-sense samples arrive about every 4 slots. A sense
-sample's index is known only once every sense word before it has been read,
-one word a cycle, so a gap of more than about 300 slots in the sense stream
-lengthens the pass by the time the scanner needs to read across it.
+sense samples arrive about every 4 slots. A sense sample's index is known
+only once every sense word before it has been read, one word a cycle, so a
+sparser stream lengthens the pass by the time the scanner needs to read
+across its gaps. Each of the two scans reads the N/4 sense words at most
+once, so a pass takes at most 12 N + N/2 + 64 cycles with any sense stream
+(``runs/lms-pass-time.rst``).
 
 Coefficient swap
 ~~~~~~~~~~~~~~~~
@@ -480,12 +482,20 @@ The clocks are asynchronous. Every crossing goes through ``et_sync`` (two
 flops) or is qualified by a synchronized handshake, and is bounded in the
 constraints by a maximum delay of one destination period.
 
+``axi_clk`` must be no faster than ``clk`` and no slower than a fifth of it.
+With ``clk`` the slower, ``irq`` can stay high one ``axi_clk`` cycle longer
+after a clearing write than the interface allows, because it passes a ``clk``
+flop that ``bvalid`` does not wait for. Below 3/16 of ``clk``, the 16-cycle
+core reset no longer spans the three ``axi_clk`` cycles in which the bridge
+sees it.
+
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low. They are asserted
 asynchronously at the port and used synchronously inside, through
 ``et_reset_sync`` (two flops), because ASAP7's scan flops have no
-asynchronous reset. Each clock must run while its reset is low. Every clock
-gate in front of a register with a reset value takes the domain's reset into
-its enable.
+asynchronous reset. Both clocks must run while either reset is low. Outside
+reset either clock may stop, and the watchdog then ends an access that the
+core does not answer. Every clock gate in front of a register with a reset
+value takes the domain's reset into its enable.
 
 .. list-table::
    :header-rows: 1
